@@ -106,9 +106,11 @@ module bishamon_tb;
   longint insert_edges [$];
   bit record_inserts = 1'b0;
 
-  // Bank-queue occupancy as the ports see it, with every bank taken to issue
-  // in each cycle in which its queue holds an operation. The counts are thus
-  // never above the real ones, and equal to them while no bank stalls.
+  // Bank-queue occupancy as the ports see it. An operation accepted at edge e
+  // is in the hash register after e + 1 and in its bank queue after e + 2, and
+  // every queue is taken to issue one operation at each edge at which it holds
+  // one. The counts are thus never above the real ones, and equal to them
+  // while no bank stalls and no credit runs out.
   localparam int BANK_QUEUE_DEPTH = 16;
   localparam int READY_RESERVE = 4;  // operations that can arrive at the edge after in_ready falls
   int queue_floor [4] = '{0, 0, 0, 0};
@@ -191,8 +193,9 @@ module bishamon_tb;
     arriving_total = 0;
   endfunction
 
-  // A bank queue has room for the next edge when its operations, those
-  // accepted at this edge on any lane and the reserve fit in its depth.
+  // in_ready is 1 for the next edge only if, for every bank, the operations in
+  // its queue and hash register, those accepted at this edge on any lane and
+  // the reserve fit in the queue depth.
   function automatic int crowded_bank();
     for (int b = 0; b < 4; b++) begin
       if (queue_floor[b] + hash_ops[b] + input_total + READY_RESERVE > BANK_QUEUE_DEPTH) return b;
@@ -235,12 +238,13 @@ module bishamon_tb;
         fail($sformatf("in_ready %b has not risen on every lane %0d cycles after reset",
                        ready_seen, READY_RISE_CYCLES));
       end
+      // Bank queue room
       if (crowded >= 0 && in_ready != 4'b0) begin
         fail($sformatf("in_ready %b with bank %0d holding at least %0d operations and %0d accepted",
                        in_ready, crowded, queue_floor[crowded] + hash_ops[crowded], input_total));
       end
       if (ready_exact && crowded < 0 && in_ready != 4'hf) begin
-        fail($sformatf("in_ready %b with room in every bank queue (bank 0 to 3 hold %0d %0d %0d %0d, %0d accepted)",
+        fail($sformatf("in_ready %b with room in every bank queue (%0d %0d %0d %0d held, %0d accepted)",
                        in_ready, queue_floor[0] + hash_ops[0], queue_floor[1] + hash_ops[1],
                        queue_floor[2] + hash_ops[2], queue_floor[3] + hash_ops[3], input_total));
       end
@@ -394,7 +398,7 @@ module bishamon_tb;
     reset_edges_left = RESET_EDGES;
   endfunction
 
-  // STIMULUS HELPERS
+  // STIMULUS
   function automatic logic [39:0] make_key(int kind, int bank, int bucket);
     return key_for({kind[5:0], key_salt, bank[1:0], bucket[7:0]}, bank, bucket);
   endfunction
@@ -686,7 +690,7 @@ module bishamon_tb;
       for (int i = 0; i < 5; i++) begin
         logic [39:0] key = random_key(b, bucket);
         bank_keys[b].push_back(key);
-        push(b, insert_op(key, random.next(), random_row()), i == 0 ? 1 : 0);
+        push(b, insert_op(key, random.next(), random_row()));
       end
     end
     drain();
@@ -707,7 +711,7 @@ module bishamon_tb;
         for (int i = 0; i < 4 + (u + b) % 2; i++) begin
           logic [39:0] key = random_key(b, u);
           bank_keys[b].push_back(key);
-          bank_ops[b].push_back(insert_op(key, 32'(random.below(32'h8000_0000)), random_row()));
+          bank_ops[b].push_back(insert_op(key, random.next() >> 1, random_row()));
         end
       end
     end
@@ -722,7 +726,9 @@ module bishamon_tb;
     wait_inputs();
     for (int r = 0; bank_keys[0].size() != 0; r++) begin
       row_begin();
-      for (int k = 0; k < 4; k++) row_put(k, probe_op(bank_keys[(r + k) % 4].pop_front(), 32'h8000_0000 + random.next() / 2));
+      for (int k = 0; k < 4; k++) begin
+        row_put(k, probe_op(bank_keys[(r + k) % 4].pop_front(), 32'h8000_0000 | random.next()));
+      end
       row_end();
       while (row_queue.size() >= 4) tick();
     end
@@ -1112,7 +1118,10 @@ module bishamon_tb;
       drain();
       for (int i = 0; i < delay; i++) begin
         row_begin();
-        for (int k = 1; k <= 3; k++) row_put((lane + k) % 4, insert_op(random_key((fast + k) % 4, random.below(256)), random.next(), random_row()));
+        for (int k = 1; k <= 3; k++) begin
+          logic [39:0] key = random_key((fast + k) % 4, random.below(256));
+          row_put((lane + k) % 4, insert_op(key, random.next(), random_row()));
+        end
         row_end();
       end
       for (int i = 0; i < count; i++) begin
@@ -1124,7 +1133,9 @@ module bishamon_tb;
         row_begin();
         row_put(lane, probe_op(keys[fast], random.next()));
         for (int k = 0; k < 4; k++) begin
-          if (k != lane && pass % 2 == 1 && random.chance(30)) row_put(k, probe_op(keys[fast], random.next()));
+          if (k != lane && pass % 2 == 1 && random.chance(30)) begin
+            row_put(k, probe_op(keys[fast], random.next()));
+          end
         end
         row_end();
       end
@@ -1266,22 +1277,39 @@ module bishamon_tb;
     versions_out_of_order();
   endtask
 
-  // Commits out of order on two keys of one bucket, on every bank, so that a
-  // key has several visible versions and every pair of slots meets in the
-  // newest-version choice.
+  // Commits out of order on two keys of one bucket, on every bank, with a
+  // watermark that lets the last inserts reclaim slots. A key then has several
+  // visible versions in any pair of slots, in either order of begin. Half the
+  // passes refill slot 0 with a version that begins while the one in slot 1
+  // is still visible, so that the lower slot holds the newer version.
   task automatic versions_out_of_order();
-    for (int pass = 0; pass < 32; pass++) begin
+    for (int pass = 0; pass < 96; pass++) begin
       int bank = pass % 4;
       logic [39:0] keys [2];
       int bucket = random.below(256);
       for (int i = 0; i < 2; i++) keys[i] = random_key(bank, bucket);
 
       push(0, clear_op(4'(1 << bank)));
-      for (int i = 2 + random.below(3); i > 0; i--) begin
-        push(0, insert_op(keys[random.chance(75) ? 0 : 1], 32'(random.below(40)), random_row()));
+      push(0, watermark_op(0));
+      if (pass % 8 < 4) begin
+        int second = 10 + random.below(10);
+        int third = second + 2 + random.below(6);
+        int fourth = third + 1 + random.below(4);
+
+        push(0, insert_op(keys[0], 32'(random.below(second)), random_row()));
+        push(0, insert_op(keys[0], 32'(second), random_row()));
+        push(0, insert_op(keys[0], 32'(third), random_row()));
+        push(0, insert_op(keys[0], 32'(fourth), random_row()));
+        push(0, watermark_op(32'(second + 1 + random.below(third - second))));
+        push(0, insert_op(keys[0], 32'(second + random.below(third - second)), random_row()));
+      end else begin
+        for (int i = 3 + random.below(4); i > 0; i--) begin
+          if (i == 2) push(0, watermark_op(32'(random.below(16))));
+          push(0, insert_op(keys[random.chance(85) ? 0 : 1], 32'(random.below(16)), random_row()));
+        end
       end
       drain();
-      for (int s = 0; s < 42; s++) push(s % 4, probe_op(keys[s % 5 == 4 ? 1 : 0], 32'(s)));
+      for (int s = 0; s < 32; s++) push(s % 4, probe_op(keys[s % 8 == 7 ? 1 : 0], 32'(s)));
       drain();
     end
   endtask
@@ -1630,11 +1658,13 @@ module bishamon_tb;
   endtask
 
   // HOT BANK
-  // Every lane sends to one bank. Probe bursts on random sets of lanes start
-  // from an idle or a partly filled front end, and with probes alone no bank
-  // stalls, so in_ready must follow the queue model exactly. Full rows then
-  // measure the bank's own rate, and inserts and probes with results held
-  // back at random fill the queue from every write position.
+  // Every lane sends to one bank. With probes alone no bank stalls, so in_ready
+  // must follow the queue model exactly while bursts on random sets of lanes
+  // start from an idle or a partly filled front end. The first row of a burst
+  // takes one to four lanes, which moves the cycle in which the burst meets
+  // the queue limit. Full rows then measure the bank's own rate. Last, inserts
+  // and probes arrive with random gaps and results held back, so the bank
+  // queue fills from every write position.
   task automatic hot_bank(int bank, output real rate);
     logic [39:0] pool [8];
     longint first_row = 0;
@@ -1643,16 +1673,22 @@ module bishamon_tb;
     int window = 200;
 
     ready_exact = 1'b1;
-    for (int burst = 0; burst < 24; burst++) begin
-      int percent = burst % 3 == 0 ? 100 : 50 + random.below(50);
-      for (int r = 2 + random.below(14); r > 0; r--) begin
+    for (int burst = 0; burst < 32; burst++) begin
+      int percent = burst % 2 == 0 ? 100 : 50 + random.below(50);
+      int rows = 2 + random.below(14);
+      int first_lanes = 1 + (burst / 2) % 4;
+      int start = random.below(4);
+
+      if (burst % 2 == 0) drain();
+      for (int r = 0; r < rows; r++) begin
         row_begin();
         for (int k = 0; k < 4; k++) begin
-          if (random.chance(percent)) row_put(k, probe_op(stored_keys[bank][random.below(64)], random.next()));
+          bit used = r == 0 ? (k - start + 4) % 4 < first_lanes : random.chance(percent);
+          if (used) row_put(k, probe_op(stored_keys[bank][random.below(64)], random.next()));
         end
         row_end();
       end
-      idle_rows(random.below(burst % 2 == 0 ? 3 : 12));
+      idle_rows(random.below(3));
       wait_inputs();
     end
     drain();
@@ -1675,11 +1711,12 @@ module bishamon_tb;
     drain();
     ready_exact = 1'b0;
 
-    // Inserts and probes with lanes offered at random
+    // Inserts and probes with gaps and held results
     for (int i = 0; i < 8; i++) pool[i] = random_key(bank, i < 3 ? 17 : random.below(256));
     for (int k = 0; k < 4; k++) ready_percent[k] = 20 + random.below(81);
     push(0, watermark_op(32'h4000_0000));
     for (int i = 0; i < 240; i++) begin
+      if (i % 30 == 29) push(random.below(4), watermark_op(32'h4000_0000 + 32'(4 * i - 60)));
       for (int k = 0; k < 4; k++) begin
         logic [39:0] key = random.chance(20) ? stored_keys[bank][random.below(64)] : pool[random.below(8)];
         int gap = random.chance(70) ? 0 : random.below(3);
