@@ -1,6 +1,6 @@
 CI_OUT := $(BUILD)/ci
 CI_CORES ?= 8
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # FUNCTION AT EVERY LEVEL
 .PHONY: ci-function $(addprefix ci-function-,$(LEVELS))

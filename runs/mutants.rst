@@ -6,13 +6,16 @@ The sign-off tool draws 30 mutants over all modules (26 must be caught) and
 twelve bench runs against each. ``signoff run signoff/<level>.toml --only
 mutants``.
 
-=====================  ===============  ===============  ===============
-Level                  All, first bench  All, now         Control, now
-=====================  ===============  ===============  ===============
-bishamon_bank          28 of 30         28 of 30         19 of 20
-bishamon_frontend      21 of 30 (fail)  27 of 30         16 of 20
-bishamon               27 of 30         27 of 30         18 of 20, 1 proved equivalent
-=====================  ===============  ===============  ===============
+=====================  ================  ==============  ===============================
+Level                  All, first bench  All, now        Control, now
+=====================  ================  ==============  ===============================
+bishamon_bank          28 of 30          30 of 30        20 of 20
+bishamon_frontend      21 of 30 (fail)   27 of 30        16 of 20
+bishamon               27 of 30          28 of 30        18 of 20, 1 proved equivalent
+=====================  ================  ==============  ===============================
+
+"Now" is the bench at the commit that states the ``in_ready`` room rule as the
+ports see it, run with ``-j 4`` on 2026-12-25.
 
 The first bench left nine front-end mutants alive. Most sat in the return
 queues' age bits, the return switch's second-entry grant and the ready rule's
@@ -27,10 +30,15 @@ one probe a cycle (``probes_per_cycle_hot_bank`` 1.0), full-range keys,
 timestamps, tags and row pointers, and tighter ordering and ready checks. The
 design was not changed.
 
-Survivors that remain at the front end (the bank's and the top's are in the
-mutants.csv of each run): the reset of one credit counter, a stuck wrap bit of
-one reorder head, one inverted mask bit of the hash in a bank queue's bucket
-recomputation, and, in control logic, the age bits of the return queues'
-second entries. None of them has been traced to a case yet, so whether each
-is reachable by a short test is open. They stay listed as the next tests to
-write.
+Survivors that remain:
+
+* Front end: the reset of one credit counter, a stuck wrap bit of one reorder
+  head, one inverted mask bit of the hash in a bank queue's bucket
+  recomputation, and, in control logic, the age and wrap selection of the
+  return queues' second entries (four mutants).
+* Top: ``head_probe`` stuck at 1 in one bank's stall term, one term of the
+  ready rule's room sum, and two bits of the return switch's second-entry
+  grant (``second_eligible``, ``second_older``).
+
+None of them has been traced to a case yet, so whether each is reachable by a
+short test is open. They stay listed as the next tests to write.
