@@ -305,11 +305,15 @@ Channels between partitions are 10.8 to 11.7 um, under the specification's
 12 um. The top-level floorplan note derives the outline, the positions, the
 pin orders and the track budget of every bus crossing.
 
-Inside a bank the four slot RAMs stand in one row along the north edge,
-paired so that each pair's pins face a shared channel. The merge, compare and
-tree logic fills the strip below them and the column to their west. M6 over
-the RAM row carries no bank signal, and the bank's straps are thinned there,
-so the top crosses the long-leg banks on M6. Inside the front end the four
+Inside a bank the four slot RAMs stand in one row along the north edge, from
+the west core edge to the east one, paired so that each pair's pins face a
+shared channel about 30 um wide. The merge, compare and tree logic fills the
+strip below the row and the two channels. No logic stands beside an outer
+RAM, because a net from there to a channel would have to cross a RAM. Nets
+between the two channels cross the middle pair on M6 in the lower 38.9 um of
+the row and its halo. Above that, M6 is the top's band: it carries no bank
+signal, the bank's straps are thinned there, and the top crosses the long-leg
+banks in it. Inside the front end the four
 reorder RAMs stand along the east edge, the lane inputs sit under the
 ``in_*`` pins on the north edge, and the request and return ports face
 ``u_bank0`` on the east edge.

@@ -1,5 +1,5 @@
 PNR_LEVELS := bishamon_bank bishamon_frontend
-PNR_LIB := flow/lib/platform.tcl flow/lib/session.tcl flow/lib/checks.tcl flow/lib/reports.tcl
+PNR_LIB := $(call stamp,flow/lib/platform.tcl flow/lib/session.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
 TARGET_STAGE ?= 3_place
 
 # Each stage runs in its own OpenROAD session and keeps its log. The pipe into
@@ -21,42 +21,49 @@ finish: $(addprefix finish-,$(PNR_LEVELS))
 views: $(addprefix views-,$(PNR_LEVELS))
 
 define pnr_level
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) views-$(1) check-targets-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) finish-$(1) views-$(1) check-targets-$(1)
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 global-place-$(1): $(BUILD)/$(1)/3_1_place_gp.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
+global-route-$(1): $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
 finish-$(1): $(BUILD)/$(1)/6_final.gds
 views-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib)
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/synth.v constraints/$(1).func.sdc $(PNR_LIB) \
-    flow/lib/floorplan.tcl flow/lib/pins.tcl flow/stages/floorplan.tcl flow/scan/swap_scan.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/synth.v $(call stamp,constraints/$(1).func.sdc) $(PNR_LIB) \
+    $(call stamp,flow/lib/floorplan.tcl) $(call stamp,flow/lib/pins.tcl) $(call stamp,flow/stages/floorplan.tcl) $(call stamp,flow/scan/swap_scan.tcl) \
+    $(call stamp,flow/$(1)/setup.tcl) $(call stamp,flow/$(1)/floorplan.tcl) $(call stamp,flow/$(1)/pdn.tcl) $(call stamp,flow/$(1)/pins.tcl)
 	$(call pnr_stage,$(1),floorplan,2_floorplan)
 
-$(BUILD)/$(1)/3_1_place_gp.odb: $(BUILD)/$(1)/2_floorplan.odb flow/stages/global_place.tcl \
-    flow/scan/stitch_chains.tcl
+$(BUILD)/$(1)/3_1_place_gp.odb: $(BUILD)/$(1)/2_floorplan.odb $(call stamp,flow/stages/global_place.tcl) \
+    $(call stamp,flow/scan/stitch_chains.tcl)
 	$(call pnr_stage,$(1),global_place,3_1_place_gp)
 
-$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_place_gp.odb flow/stages/place.tcl
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_place_gp.odb $(call stamp,flow/stages/place.tcl)
 	$(call pnr_stage,$(1),place,3_place)
 
-$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb flow/stages/cts.tcl flow/lib/clock.tcl \
-    flow/$(1)/clock.tcl flow/scan/restitch_chains.tcl
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(call stamp,flow/stages/cts.tcl) $(call stamp,flow/lib/clock.tcl) \
+    $(call stamp,flow/$(1)/clock.tcl) $(call stamp,flow/scan/restitch_chains.tcl)
 	$(call pnr_stage,$(1),cts,4_cts)
 
-# The route stage writes 5_1_grt.odb after global routing and stops there on
-# overflow or on setup far from met.
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/4_cts.odb flow/stages/route.tcl flow/lib/clock.tcl
-	$(call pnr_stage,$(1),route,5_route)
+# Global route stops on overflow, and detailed route on setup far from met.
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $(call stamp,flow/stages/global_route.tcl) $(call stamp,flow/lib/clock.tcl)
+	$(call pnr_stage,$(1),global_route,5_1_grt)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(call stamp,flow/stages/route.tcl)
+	$(call pnr_stage,$(1),route,5_2_route)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_2_route.odb $(call stamp,flow/stages/fill.tcl)
+	$(call pnr_stage,$(1),fill,5_route)
 
 # GDS, DEF, netlist and SPEF come with the final database.
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_route.odb flow/stages/finish.tcl flow/lib/clock.tcl
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_route.odb $(call stamp,flow/stages/finish.tcl) $(call stamp,flow/lib/clock.tcl)
 	$(call pnr_stage,$(1),finish,6_final)
 
-# The abstract LEF comes with the SS view.
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/4_cts.odb flow/stages/abstract.tcl
+# The abstract LEF comes with the SS view. Views are written from the final
+# database and its SPEF.
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.gds $(call stamp,flow/stages/abstract.tcl)
 	@mkdir -p $(BUILD)/$(1)/logs
 	bash -o pipefail -c 'CORNER=$$* LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit \
 	  flow/stages/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_views_$$*.log'

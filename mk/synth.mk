@@ -21,7 +21,7 @@ synth: $(addprefix synth-,$(LEVELS))
 define synth_level
 synth-$(1): $(BUILD)/$(1)/synth.v
 
-$(BUILD)/$(1)/synth.v: $(SYNTH_FILES_$(1)) $(SYNTH_SCRIPTS)
+$(BUILD)/$(1)/synth.v: $(call stamp,$(SYNTH_FILES_$(1)) $(SYNTH_SCRIPTS))
 	@mkdir -p $(BUILD)/$(1)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) THREADS=$(THREADS) \
 	SYNTH_FILES="$(SYNTH_FILES_$(1))" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \

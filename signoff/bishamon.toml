@@ -17,15 +17,15 @@ sdc = ["constraints/bishamon.shift.sdc"]
 # PARTITIONS AND MEMORIES
 [[macro]]
 name = "bishamon_bank"
-lef = "build/bishamon/views/bishamon_bank.lef"
+lef = "build/bishamon_bank/bishamon_bank.lef"
 gds = "build/bishamon_bank/6_final.gds"
-lib = { slow = "build/bishamon/views/bishamon_bank_SS.lib", typical = "build/bishamon/views/bishamon_bank_TT.lib", fast = "build/bishamon/views/bishamon_bank_FF.lib" }
+lib = { slow = "build/bishamon_bank/bishamon_bank_SS.lib", typical = "build/bishamon_bank/bishamon_bank_TT.lib", fast = "build/bishamon_bank/bishamon_bank_FF.lib" }
 
 [[macro]]
 name = "bishamon_frontend"
-lef = "build/bishamon/views/bishamon_frontend.lef"
+lef = "build/bishamon_frontend/bishamon_frontend.lef"
 gds = "build/bishamon_frontend/6_final.gds"
-lib = { slow = "build/bishamon/views/bishamon_frontend_SS.lib", typical = "build/bishamon/views/bishamon_frontend_TT.lib", fast = "build/bishamon/views/bishamon_frontend_FF.lib" }
+lib = { slow = "build/bishamon_frontend/bishamon_frontend_SS.lib", typical = "build/bishamon_frontend/bishamon_frontend_TT.lib", fast = "build/bishamon_frontend/bishamon_frontend_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

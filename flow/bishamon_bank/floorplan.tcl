@@ -1,16 +1,21 @@
 # OUTLINE
-# The RAM row is fixed by the macros and their pin channels. The rest of the
-# width is a logic column on the west side, sized so that the cells reach the
-# target utilization at the height of the long leg.
+# The RAM row spans the core from edge to edge. The logic sits below it and in
+# the two pin channels, each shared by a pair of RAMs whose pins face it; the
+# channels take whatever width the cells need at the target utilization and
+# the height of the long leg. No bank cell sits beside an outer RAM, since a
+# net from there to a channel would have to cross a RAM, where M1 to M4 are
+# the RAM's and M6 is the top's.
 lassign [master_size $ram_master] ram_width ram_height
 set rams [macros_of $ram_master]
-set row_width [expr {4 * $ram_width + 2 * $ram_channel + 2 * $macro_halo}]
 set blocked [expr {4 * ($ram_width + 2 * $macro_halo) * ($ram_height + $macro_halo)}]
 set core_width [core_width_for [scan_cell_area] $target_utilization $core_height $blocked]
-if {$core_width < $row_width + $macro_halo} {
-  set core_width [snap_up [expr {$row_width + $macro_halo}] $site_width]
+set ram_channel [snap_down [expr {($core_width - 4 * $ram_width - 2 * $macro_halo) / 2.0 - $site_width}] $site_width]
+if {$ram_channel < $min_ram_channel} {
+  set ram_channel $min_ram_channel
+  set core_width [snap_up [expr {4 * $ram_width + 2 * $ram_channel + 2 * $macro_halo}] $site_width]
   puts "floorplan: the RAM row sets the width, utilization falls below target"
 }
+puts "floorplan: core width [format %.3f $core_width] um, pin channels [format %.3f $ram_channel] um"
 
 set core_x0 $die_margin_x
 set core_y0 $die_margin_y
@@ -22,19 +27,22 @@ initialize_floorplan -site $platform_site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # RAM ROW
-# Each pair faces its pins into a shared channel: the western RAM of a pair is
+# Each pair faces its pins into its channel: the western RAM of a pair is
 # mirrored so that its pins, on the west edge in R0, face east. The pairs stand
 # back to back with one halo each between them, and the row is flush with the
-# north and east core edges.
+# north, west and east core edges.
 set ram_y [snap_down [expr {$core_y1 - $ram_height}] $macro_grid_y]
-set x [expr {$core_x0 + [snap_down [expr {$core_x1 - $ram_width - $core_x0}] $site_width]}]
-set gaps [list $ram_channel [expr {2 * $macro_halo}] $ram_channel]
-for {set slot 3} {$slot >= 0} {incr slot -1} {
+set x1 [expr {$core_x0 + [snap_up [expr {$ram_width + $ram_channel}] $site_width]}]
+set x3 [expr {$core_x0 + [snap_down [expr {$core_width - $ram_width}] $site_width]}]
+set x2 [expr {$core_x0 + [snap_down [expr {$x3 - $ram_channel - $ram_width - $core_x0}] $site_width]}]
+foreach slot {0 1 2 3} x [list $core_x0 $x1 $x2 $x3] {
   place_macro_at [lindex $rams $slot] $x $ram_y [lindex $ram_orientations $slot]
-  if {$slot > 0} {
-    set x [expr {$core_x0 + [snap_down [expr {$x - [lindex $gaps $slot-1] - $ram_width - $core_x0}] $site_width]}]
-  }
+}
+if {$x2 - ($x1 + $ram_width) < 2 * $macro_halo - 1e-6} {
+  error "floorplan: the pairs stand [expr {$x2 - $x1 - $ram_width}] um apart, less than two halos"
 }
 
-# The band is the RAM row with its halo, where the top crosses on M6.
-set band_bottom [expr {$ram_y - $macro_halo}]
+# The nets between the two channels cross the middle pair of RAMs on M6 in
+# the lower part of the row. Above that, M6 is the band where the top crosses.
+set row_bottom [expr {$ram_y - $macro_halo}]
+set band_bottom [expr {$row_bottom + $bank_m6_height}]

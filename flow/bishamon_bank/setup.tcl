@@ -5,8 +5,8 @@ set die_margin_x 1.08
 set die_margin_y 2.16
 set ram_master fakeram_256x128
 set ram_arrangement north_row
-set ram_orientations {MY R0 MY R0}  ;# slot 0 to 3, west to east
-set ram_channel 19.98             ;# pin channel inside each pair
+set ram_orientations {MY R0 MY R0}  ;# slot 0 to 3, west to east, edge to edge
+set min_ram_channel 19.98         ;# pin channel inside each pair, at least
 set macro_halo 2.16
 set tap_distance 25
 
@@ -16,7 +16,8 @@ set pin_sides {west *}
 
 # POWER
 set strap_pitch 5.4
-set band_strap_pitch 16.2         ;# M6 over the RAM row
+set band_strap_pitch 16.2         ;# M6 in the top's band
+set bank_m6_height 38.88          ;# bank M6 over the lower RAM row, under the band
 
 # PLACEMENT
 set place_density 0.60

@@ -57,9 +57,13 @@ set platform_tie_high [list TIEHIx1_ASAP7_75t_$platform_primary_vt H]
 set platform_tie_low [list TIELOx1_ASAP7_75t_$platform_primary_vt L]
 set platform_buffer [list BUFx2_ASAP7_75t_$platform_primary_vt A Y]
 set platform_tap_cell TAPCELL_ASAP7_75t_$platform_primary_vt
-set platform_fill_cells [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  string cat ${cell}_ASAP7_75t_$platform_primary_vt
-}]
+# The filler placer matches each gap's implant, so every flavour gets its own fill.
+set platform_fill_cells {}
+foreach vt $platform_vts {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend platform_fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # Scan flops replace DFFHQN of the same drive. DFFHQx4 has no scan twin, so it is never used.
 set platform_scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -7,7 +7,10 @@ if {![info exists ::env(LEVEL)] || $::env(LEVEL) eq ""} {
 
 set flow_root [pwd]
 set level $::env(LEVEL)
-set build_dir $flow_root/build/$level
+# The build folder is make's BUILD, relative to the project root unless it is
+# absolute.
+set build_root [file join $flow_root [expr {[info exists ::env(BUILD)] && $::env(BUILD) ne "" ? $::env(BUILD) : "build"}]]
+set build_dir $build_root/$level
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -54,11 +57,26 @@ proc write_stage {name} {
 # The SDC reader only warns about a pattern that matches nothing. Every such
 # warning is turned into an error, so that a renamed port or register cannot
 # silently drop a constraint.
-proc read_constraints {mode} {
-  global flow_root level
+proc read_constraints {mode {clock_drive 1}} {
+  global flow_root level build_dir
   set path $flow_root/constraints/$level.$mode.sdc
   if {![file exists $path]} {
     error "flow: $path is missing"
+  }
+
+  # Timing views are written with no driving cell on the clock port, because
+  # write_timing_model would count that cell into every arc of the view.
+  if {!$clock_drive} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {[regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text] == 0} {
+      error "flow: $path sets no driving cell on all_inputs, so the clock port's drive cannot be left out"
+    }
+    set path $build_dir/$level.$mode.view.sdc
+    set handle [open $path w]
+    puts -nonewline $handle $text
+    close $handle
   }
   utl::teeStringBegin
   set failed [catch {read_sdc $path} message]

@@ -1,21 +1,24 @@
 source flow/lib/session.tcl
 
 # One corner a session, because with several loaded every view takes the slow
-# corner's clock-to-output and hides hold misses at the top.
+# corner's clock-to-output and hides hold misses at the top. The view is taken
+# from the final database with its extracted parasitics, since the tree's
+# latency after routing differs from its estimate.
 set corner $::env(CORNER)
-read_stage 4_cts $corner
+read_stage 6_final $corner
 set ::clock_tree_built 1
-read_constraints func
+read_constraints func 0
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $build_dir/6_final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
 
 # ABSTRACT
-# Every layer that the block uses is obstructed whole, since it is not routed
-# yet. Over a band that the top crosses, the obstruction on the band layer is
-# cut back to the part below the band, which leaves the band to the top apart
-# from the block's own straps there. The abstract is written with the SS view.
+# Every layer that the block uses is obstructed whole. Over a band that the
+# top crosses, the obstruction on the band layer is cut back to the part below
+# the band, which the block's own M6 obstruction marks, so the band is left to
+# the top apart from the block's straps there. The abstract is written with
+# the SS view.
 set lef $build_dir/$level.lef
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $lef
@@ -23,13 +26,16 @@ if {$corner eq "SS"} {
 if {$corner eq "SS" && [info exists band_layer]} {
   set block [ord::get_db_block]
   set um [$block getDbUnitsPerMicron]
-  set band_bottom [[$block getDieArea] yMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin] - round($macro_halo * $um))}]
+  set band_bottom ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $band_layer} {
+      set band_bottom [expr {[$box yMin] / double($um)}]
     }
   }
-  set band_bottom [expr {$band_bottom / double($um)}]
+  if {$band_bottom eq ""} {
+    error "abstract: no $band_layer obstruction marks the band in $level"
+  }
   set handle [open $lef]
   set lines [split [read $handle] \n]
   close $handle

@@ -1,0 +1,29 @@
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# SIGN-OFF RUNS
+# Every level gets a verdict, so a failing run does not stop the next one. The
+# partitions go first, because the top's levels check reads their runs.
+.PHONY: signoff signoff-runs signoff-verdicts $(addprefix signoff-,$(LEVELS))
+signoff: signoff-verdicts
+
+signoff-bishamon_bank: $(BUILD)/bishamon_bank/6_final.gds
+signoff-bishamon_frontend: $(BUILD)/bishamon_frontend/6_final.gds
+signoff-bishamon: $(BUILD)/bishamon/6_final.gds signoff-bishamon_bank signoff-bishamon_frontend
+
+$(addprefix signoff-,$(LEVELS)):
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(@:signoff-%=%) \
+	  > $(SIGNOFF_OUT)/$(@:signoff-%=%).log 2>&1
+	@tail -n 1 $(SIGNOFF_OUT)/$(@:signoff-%=%).log
+
+signoff-runs: $(addprefix signoff-,$(LEVELS))
+
+# A level whose run ended without a verdict line, or with FAIL or ERROR, fails
+# the target. OPEN passes here, since its misses are the pending list's.
+signoff-verdicts: signoff-runs
+	@status=0; for level in $(LEVELS); do \
+	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/$$level.log | tail -n 1); \
+	  printf '%-20s %s\n' $$level "$${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF OPEN") ;; *) status=1 ;; esac; \
+	done; exit $$status

@@ -1,0 +1,78 @@
+Bank routing
+============
+
+The bank was taken from the clock tree through global and detailed routing on
+8 threads (``make route-bishamon_bank THREADS=8``). Two floorplan changes were
+needed before the global route converged with setup near met.
+
+Logic beside the outer RAMs
+---------------------------
+
+The first floorplan had a logic column west of the RAM row and 20 um pin
+channels. Global routing stopped with GRT-0116 after 30 congestion iterations
+(28 minutes) and 5,905 overflows, 4,442 of them horizontal over the RAMs at
+zero capacity (the clock tree record has the report). A net from the column to
+a channel had to cross a RAM, where the RAM holds M1 to M4 and the band held
+M6.
+
+The RAM row now spans the core from edge to edge with 30.2 um channels, and no
+logic stands beside an outer RAM (``flow/bishamon_bank/floorplan.tcl``). The
+core and the die are unchanged (131.7 x 121.0 um core), so the top's floorplan
+is too. Placement and the tree came out at +0.6 ps and +0.1 ps. Global routing
+then had no overflow, but setup was far off:
+
+::
+
+   timing: 5_1_grt_before_repair at SS, WNS -450.1 ps, TNS -43137.5 ps, 646 setup violations
+   Error: route.tcl, 61 flow: setup WNS -52.8 ps at global route, below -20.0 ps, so no detailed route
+
+The worst paths run from ``merged_slot_begin`` through the newest-version tree
+to ``u_result_queue.tree_data``, and zigzag between the two channels at about
+y = 67 um (cells at x = 41 and x = 91 um in turn). The placer sees 50 um
+between the channels, but with M6 closed over the row the router goes down one
+channel, across the strip below and up the other. In the placed database 348
+nets join cells in both channels above the strip.
+
+M6 under the band
+-----------------
+
+The bank now keeps M6 over the lower 38.9 um of the row and its halo
+(``bank_m6_height``), where those nets cross the middle pair, and the band for
+the top starts at 75.6 um. The band's M6 is thinned and blocked as before.
+Sized for the 348 crossing nets at 70% of derated tracks, this leaves the top
+49.7 um of band, about 780 tracks.
+
+=====================  ================  ===============  ==============
+Global route           Logic column      Channels only    M6 under band
+=====================  ================  ===============  ==============
+Overflow               5,905             0                0
+Wire length (um)       472,262           349,058          327,230
+WNS before repair      not reached       -450.1 ps        -253.8 ps
+WNS after repair       not reached       -52.8 ps         -15.9 ps
+TNS after repair       not reached       not recorded     -69.0 ps
+Utilization            56.4%             55.7%            54.9%
+=====================  ================  ===============  ==============
+
+After repair the seven remaining setup misses are ``u_result_queue.tree_data``
+bits (-15.9 ps worst). Hold is met at FF (+10.1 ps, 636 hold cells from the
+tree stage). SLVT is 878 of 26,356 cells (3.3%).
+
+Detailed routing
+----------------
+
+Detailed routing finished in 20 minutes with no violations left, 263,224 um of
+wire and 354,395 vias, and the antenna check found nothing. The stage then
+stopped in fill with DPL-0050 (``No fillers found for SLVTN``): the filler
+placer matches each gap's implant, and only LVT fill was listed. The route
+stage did not save its database before fill, so the detailed route was lost.
+Fill now lists every flavour, and detailed routing writes ``5_2_route.odb``
+before the fill stage (``flow/stages/fill.tcl``). The front end lost a
+32-minute detailed route (no violations) the same way.
+
+Not checked
+-----------
+
+* The front end's far-bank pins still span the whole RAM row height (36.7 to
+  122 um), while the band starts at 75.6 um, so the top must jog the lower
+  third of those wires up in the channel west of ``u_bank0``.
+* The band figures in the top-level floorplan note are those of the full band.
