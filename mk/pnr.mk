@@ -33,18 +33,18 @@ views-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/synth.v $(call stamp,constraints/$(1).func.sdc) $(PNR_LIB) \
     $(call stamp,flow/lib/floorplan.tcl) $(call stamp,flow/lib/pins.tcl) $(call stamp,flow/stages/floorplan.tcl) $(call stamp,flow/scan/swap_scan.tcl) \
-    $(call stamp,flow/$(1)/setup.tcl) $(call stamp,flow/$(1)/floorplan.tcl) $(call stamp,flow/$(1)/pdn.tcl) $(call stamp,flow/$(1)/pins.tcl)
+    $(call stamp,flow/$(1)/setup.tcl) $(call stamp,flow/$(1)/floorplan.tcl) $(call stamp,flow/$(1)/pdn.tcl flow/lib/pdn.tcl) $(call stamp,flow/$(1)/pins.tcl)
 	$(call pnr_stage,$(1),floorplan,2_floorplan)
 
 $(BUILD)/$(1)/3_1_place_gp.odb: $(BUILD)/$(1)/2_floorplan.odb $(call stamp,flow/stages/global_place.tcl) \
-    $(call stamp,flow/scan/stitch_chains.tcl)
+    $(call stamp,flow/scan/stitch_chains.tcl flow/scan/stitching.tcl flow/lib/scan_ports.tcl)
 	$(call pnr_stage,$(1),global_place,3_1_place_gp)
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_place_gp.odb $(call stamp,flow/stages/place.tcl)
 	$(call pnr_stage,$(1),place,3_place)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(call stamp,flow/stages/cts.tcl) $(call stamp,flow/lib/clock.tcl) \
-    $(call stamp,flow/$(1)/clock.tcl) $(call stamp,flow/scan/restitch_chains.tcl)
+    $(call stamp,flow/$(1)/clock.tcl) $(call stamp,flow/scan/restitch_chains.tcl flow/scan/stitching.tcl flow/lib/scan_ports.tcl)
 	$(call pnr_stage,$(1),cts,4_cts)
 
 # Global route stops on overflow, and detailed route on setup far from met.
@@ -54,7 +54,12 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $(call stamp,flow/stages/glob
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(call stamp,flow/stages/route.tcl)
 	$(call pnr_stage,$(1),route,5_2_route)
 
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_2_route.odb $(call stamp,flow/stages/fill.tcl)
+# The ECO repairs setup and hold on the extracted routes and routes the
+# changed nets again.
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(call stamp,flow/stages/eco.tcl)
+	$(call pnr_stage,$(1),eco,5_3_eco)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_3_eco.odb $(call stamp,flow/stages/fill.tcl)
 	$(call pnr_stage,$(1),fill,5_route)
 
 # GDS, DEF, netlist and SPEF come with the final database.

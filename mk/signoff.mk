@@ -5,7 +5,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # Every level gets a verdict, so a failing run does not stop the next one. The
 # partitions go first, because the top's levels check reads their runs.
 .PHONY: signoff signoff-runs signoff-verdicts $(addprefix signoff-,$(LEVELS))
-signoff: signoff-verdicts
+signoff: signoff-verdicts own-checks scan-shift reset-x
 
 signoff-bishamon_bank: $(BUILD)/bishamon_bank/6_final.gds
 signoff-bishamon_frontend: $(BUILD)/bishamon_frontend/6_final.gds

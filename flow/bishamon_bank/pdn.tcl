@@ -1,23 +1,6 @@
-set_voltage_domain -name CORE -power VDD -ground VSS
+source flow/lib/pdn.tcl
 
-# STANDARD CELLS
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-
-# RAMS
-# The RAMs' supply pins are M4 bars across the whole macro. A dense M5 mesh
-# over each RAM carries their current to the thinned M6 straps of the band.
-define_pdn_grid -name ram -voltage_domains CORE -macro -cells $ram_master \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid ram -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.54
-add_pdn_connect -grid ram -layers {M4 M5}
-add_pdn_connect -grid ram -layers {M5 M6}
+partition_grid $strap_pitch $ram_master $macro_halo
 
 # BAND
 # The top crosses the long-leg banks on M6 over the RAM row, so no bank signal

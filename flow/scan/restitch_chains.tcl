@@ -1,37 +1,7 @@
+source flow/scan/stitching.tcl
+
 set block [ord::get_db_block]
 set chain_count [expr {[info exists ::scan_chains] ? $::scan_chains : 8}]
-
-proc restitch_is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc restitch_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc restitch_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc restitch_pin {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  error "restitch_chains: [$inst getName] has no signal [expr {$output ? "output" : "input"}]"
-}
 
 proc restitch_port {block name} {
   set bterm [$block findBTerm $name]
@@ -50,16 +20,16 @@ proc restitch_start {block chain} {
   set port [restitch_port $block "scan_in\[$chain\]"]
   set net [$port getNet]
   while {1} {
-    set loads [restitch_loads $net]
+    set loads [scan_loads $net]
     foreach load $loads {
       if {[[$load getMTerm] getName] eq "SI" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
         return [list $net $port]
       }
     }
-    if {[llength $loads] != 1 || ![restitch_is_buffer [[lindex $loads 0] getInst]]} {
+    if {[llength $loads] != 1 || ![scan_is_buffer [[lindex $loads 0] getInst]]} {
       error "restitch_chains: scan_in\[$chain\] reaches no scan flop"
     }
-    set net [[restitch_pin [[lindex $loads 0] getInst] 1] getNet]
+    set net [[scan_pin [[lindex $loads 0] getInst] 1] getNet]
   }
 }
 
@@ -67,15 +37,15 @@ proc restitch_landing {block chain} {
   set landing [restitch_port $block "scan_out\[$chain\]"]
   set net [$landing getNet]
   while {1} {
-    set driver [restitch_driver $net]
+    set driver [scan_driver $net]
     if {$driver eq ""} {
       error "restitch_chains: scan_out\[$chain\] is not driven"
     }
-    set fanout [expr {[llength [restitch_loads $net]] + [llength [$net getBTerms]]}]
-    if {$fanout != 1 || ![restitch_is_buffer [$driver getInst]]} {
+    set fanout [expr {[llength [scan_loads $net]] + [llength [$net getBTerms]]}]
+    if {$fanout != 1 || ![scan_is_buffer [$driver getInst]]} {
       return $landing
     }
-    set landing [restitch_pin [$driver getInst] 0]
+    set landing [scan_pin [$driver getInst] 0]
     set net [$landing getNet]
   }
 }
@@ -100,10 +70,7 @@ foreach inst [$block getInsts] {
   if {$clock_net eq "NULL"} {
     error "restitch_chains: [$inst getName] has no clock"
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend groups [$clock_net getName] [list $inst $x $y]
+  dict lappend groups [$clock_net getName] [list $inst {*}[scan_center $inst]]
 }
 set total 0
 set centres {}
@@ -121,6 +88,9 @@ if {$total < $chain_count} {
 # STRIPES
 # Groups are taken by the height of their centre, and each chain gets a stripe
 # of equal count. A group on the border of two stripes is split between them.
+# A band is about 10 um high and holds whole groups. Within a band the groups
+# follow their centres and the flops of a group their own x, both in the
+# direction of the sweep.
 set ordered {}
 foreach centre [lsort -integer -index 2 $centres] {
   lassign $centre name x y
@@ -129,63 +99,34 @@ foreach centre [lsort -integer -index 2 $centres] {
   }
 }
 
-# Each stripe is swept in an even number of bands, away from its start and
-# back, so that a chain ends near where it starts. A band holds whole groups.
-set band_height 10000
-set first 0
+proc restitch_band_order {direction entries} {
+  set by_group [dict create]
+  foreach entry $entries {
+    dict lappend by_group [lindex $entry 3] $entry
+  }
+  set keys [lsort -integer $direction -index 1 [lmap {name members} $by_group {
+    list $name [lindex $members 0 4]
+  }]]
+  set order {}
+  foreach key $keys {
+    lappend order {*}[lsort -integer $direction -index 1 [dict get $by_group [lindex $key 0]]]
+  }
+  return $order
+}
+set sequences [scan_stitch $ends $ordered 5 10000 restitch_band_order]
+
 set lengths {}
 set crossings 0
-for {set rank 0} {$rank < $chain_count} {incr rank} {
-  lassign [lindex $ends $rank] chain net start_x start_y landing
-  set last [expr {($rank + 1) * $total / $chain_count}]
-  set stripe [lrange $ordered $first [expr {$last - 1}]]
-  set first $last
-
-  set bottom [tcl::mathfunc::min {*}[lmap entry $stripe {lindex $entry 5}]]
-  set top [tcl::mathfunc::max {*}[lmap entry $stripe {lindex $entry 5}]]
-  set height [expr {$top - $bottom + 1}]
-  set band_count [expr {2 * max(1, round($height / (2.0 * $band_height)))}]
-  set bands [lrepeat $band_count {}]
-  foreach entry $stripe {
-    set band [expr {min($band_count - 1, ([lindex $entry 5] - $bottom) * $band_count / $height)}]
-    lset bands $band [concat [lindex $bands $band] [list $entry]]
-  }
-  set xs [lsort -integer [lmap entry $stripe {lindex $entry 1}]]
-  set outward [expr {2 * $start_x > [lindex $xs 0] + [lindex $xs end] ? "-decreasing" : "-increasing"}]
-  set inward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
-
-  # Within a band the groups follow their centres and the flops of a group
-  # their own x, both in the direction of the sweep.
-  set order {}
-  for {set band 0} {$band < $band_count} {incr band} {
-    set direction [expr {$band % 2 ? $inward : $outward}]
-    set by_group [dict create]
-    foreach entry [lindex $bands $band] {
-      dict lappend by_group [lindex $entry 3] $entry
-    }
-    set keys [lsort -integer $direction -index 1 [lmap {name entries} $by_group {
-      list $name [lindex $entries 0 4]
-    }]]
-    foreach key $keys {
-      lappend order {*}[lsort -integer $direction -index 1 [dict get $by_group [lindex $key 0]]]
-    }
-  }
-
+dict for {chain sequence} $sequences {
   set previous ""
-  foreach entry $order {
-    lassign $entry flop x y group
-    set scan_in [$flop findITerm SI]
-    $scan_in disconnect
-    $scan_in connect $net
-    set net [[$flop findITerm QN] getNet]
+  foreach entry $sequence {
+    set group [lindex $entry 3]
     if {$previous ne "" && $previous ne $group} {
       incr crossings
     }
     set previous $group
   }
-  $landing disconnect
-  $landing connect $net
-  dict set lengths $chain [llength $stripe]
+  dict set lengths $chain [llength $sequence]
 }
 
 # LEFTOVER BUFFERS
@@ -195,10 +136,10 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![restitch_is_buffer $inst] || [$inst isFixed]} continue
-    set output [restitch_pin $inst 1]
+    if {![scan_is_buffer $inst] || [$inst isFixed]} continue
+    set output [scan_pin $inst 1]
     set net [$output getNet]
-    if {$net ne "NULL" && ([llength [restitch_loads $net]] > 0 || [llength [$net getBTerms]] > 0)} continue
+    if {$net ne "NULL" && ([llength [scan_loads $net]] > 0 || [llength [$net getBTerms]] > 0)} continue
     odb::dbInst_destroy $inst
     if {$net ne "NULL"} {
       odb::dbNet_destroy $net

@@ -1,10 +1,7 @@
+source flow/scan/stitching.tcl
+
 set block [ord::get_db_block]
 set chain_count [expr {[info exists ::scan_chains] ? $::scan_chains : 8}]
-
-proc scan_center {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc scan_port {block name} {
   set bterm [$block findBTerm $name]
@@ -12,28 +9,6 @@ proc scan_port {block name} {
     error "stitch_chains: [$block getName] has no port $name"
   }
   return $bterm
-}
-
-proc scan_is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc scan_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc scan_pin {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  error "stitch_chains: [$inst getName] has no signal [expr {$output ? "output" : "input"}]"
 }
 
 # A chain lands on the scan_out port, or on the input of the buffers that the flow put
@@ -66,12 +41,7 @@ proc scan_ends {block chain} {
   }
   set net [$port getNet]
   while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
+    set loads [lmap iterm [scan_loads $net] {$iterm getInst}]
     if {[llength $loads] != 1 || ![scan_is_buffer [lindex $loads 0]]} {
       break
     }
@@ -102,45 +72,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set ends [lsort -integer -index 3 $ends]
 
 # STRIPES
-# The flops are cut by height into one stripe per chain, of equal counts. Each stripe
-# is swept in an even number of bands about 2 um high, away from its start and back,
-# so that a chain ends near where it starts.
-set band_height 2000
-set flops [lsort -integer -index 2 $flops]
-set total [llength $flops]
-set first 0
-set lengths {}
-for {set rank 0} {$rank < $chain_count} {incr rank} {
-  lassign [lindex $ends $rank] chain net start_x start_y landing
-  set last [expr {($rank + 1) * $total / $chain_count}]
-  set stripe [lrange $flops $first [expr {$last - 1}]]
-  set first $last
-
-  set bottom [lindex $stripe 0 2]
-  set height [expr {[lindex $stripe end 2] - $bottom + 1}]
-  set band_count [expr {2 * max(1, round($height / (2.0 * $band_height)))}]
-  set bands [lrepeat $band_count {}]
-  foreach entry $stripe {
-    set band [expr {min($band_count - 1, ([lindex $entry 2] - $bottom) * $band_count / $height)}]
-    lset bands $band [concat [lindex $bands $band] [list $entry]]
-  }
-  set xs [lsort -integer [lmap entry $stripe {lindex $entry 1}]]
-  set outward [expr {2 * $start_x > [lindex $xs 0] + [lindex $xs end] ? "-decreasing" : "-increasing"}]
-  set inward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
-
-  set order {}
-  for {set band 0} {$band < $band_count} {incr band} {
-    lappend order {*}[lsort -integer [expr {$band % 2 ? $inward : $outward}] -index 1 [lindex $bands $band]]
-  }
-  foreach entry $order {
-    set flop [lindex $entry 0]
-    set scan_in [$flop findITerm SI]
-    $scan_in disconnect
-    $scan_in connect $net
-    set net [[$flop findITerm QN] getNet]
-  }
-  $landing connect $net
-  dict set lengths $chain [llength $stripe]
+# The flops are cut by height into one stripe per chain, and each stripe is
+# swept in bands about 2 um high, each band in the order of x.
+proc stitch_band_order {direction entries} {
+  return [lsort -integer $direction -index 1 $entries]
 }
+set flops [lsort -integer -index 2 $flops]
+set sequences [scan_stitch $ends $flops 2 2000 stitch_band_order]
+set lengths [dict map {chain sequence} $sequences {llength $sequence}]
 
-puts "stitch_chains: $total flops in $chain_count chains of [lsort -integer -unique [dict values $lengths]]"
+puts "stitch_chains: [llength $flops] flops in $chain_count chains of [lsort -integer -unique [dict values $lengths]]"

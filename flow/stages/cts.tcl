@@ -1,5 +1,6 @@
 source flow/lib/session.tcl
 source flow/lib/clock.tcl
+source flow/lib/scan_ports.tcl
 source flow/$level/clock.tcl
 
 read_stage 3_place {SS FF}
@@ -43,6 +44,7 @@ global_connect
 
 # SCAN CHAINS
 source flow/scan/restitch_chains.tcl
+keep_scan_out_buffers 1
 
 # PROPAGATED CLOCK
 # The port budgets count from the mean clock arrival, which the SDC takes from

@@ -1,4 +1,5 @@
 source flow/lib/session.tcl
+source flow/lib/scan_ports.tcl
 
 read_stage 2_floorplan
 read_constraints func
@@ -16,6 +17,8 @@ global_placement -timing_driven -density $place_density \
 
 # SCAN CHAINS
 source flow/scan/stitch_chains.tcl
+isolate_scan_outputs
+keep_scan_out_buffers 1
 global_connect
 
 check_macros

@@ -3,12 +3,11 @@ set -u
 
 # Paths are taken from the project's root.
 cd "$(dirname "$0")/../.." || exit 1
-usage="run.sh OUT LEVEL DATABASE REPORT [PARTITION DATABASE REPORT]..."
+usage="run.sh OUT LEVEL DESIGN [PARTITION DESIGN]..."
 out=${1:?$usage}
 level=${2:?$usage}
-database=${3:?$usage}
-report=${4:?$usage}
-shift 4
+design=${3:?$usage}
+shift 3
 threads=${THREADS:-4}
 limit=${SCAN_SHIFT_TIMEOUT:-900}
 
@@ -31,34 +30,49 @@ step() {
     tail -n 20 "$out/$name.log"
     fail "$name exited with $status, see $out/$name.log"
   fi
+  grep -h "^netlist: " "$out/$name.log"
   echo "scan_shift: $name took $((SECONDS - start)) s"
 }
 
 for tool in openroad yosys verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-[ $(($# % 3)) -eq 0 ] || fail "partitions come as PARTITION DATABASE REPORT"
-for file in "$database" "$report"; do
-  [ -f "$file" ] || fail "no $file"
-done
+[ $(($# % 2)) -eq 0 ] || fail "partitions come as PARTITION DESIGN"
 
 mkdir -p "$out" || fail "cannot create $out"
-rm -f "$out"/*.log "$out"/*.v "$out"/trace.txt "$out"/plan.json
+rm -f "$out"/*.log "$out"/*.v "$out"/*.chains.txt "$out"/trace.txt "$out"/plan.json
 
-# NETLISTS
+# NETLISTS AND CHAIN REPORTS
+# A database gives both in one session. A netlist is taken as it is, with the
+# chain report that lies beside it.
+prepare() {
+  local name=$1 file=$2
+  case "$file" in
+    *.odb)
+      [ -f "$file" ] || fail "no $file"
+      step netlist_$name env SCAN_DB="$file" SCAN_NETLIST="$out/$name.v" SCAN_REPORT="$out/$name.chains.txt" \
+        openroad -no_init -no_splash -threads "$threads" -exit tests/scan_shift/netlist.tcl
+      ;;
+    *.v)
+      for input in "$file" "${file%.v}.chains.txt"; do
+        [ -f "$input" ] || fail "no $input"
+      done
+      cp "$file" "$out/$name.v" && cp "${file%.v}.chains.txt" "$out/$name.chains.txt" || fail "cannot copy $file"
+      ;;
+    *)
+      fail "$file is neither a database (.odb) nor a netlist (.v)"
+      ;;
+  esac
+}
+
+prepare "$level" "$design"
 netlists=("$out/$level.v")
 partitions=()
-step netlist_$level env SCAN_DB="$database" SCAN_NETLIST="$out/$level.v" \
-  openroad -no_init -no_splash -threads "$threads" -exit tests/scan_shift/netlist.tcl
 while [ $# -gt 0 ]; do
-  for file in "$2" "$3"; do
-    [ -f "$file" ] || fail "no $file"
-  done
-  step netlist_$1 env SCAN_DB="$2" SCAN_NETLIST="$out/$1.v" \
-    openroad -no_init -no_splash -threads "$threads" -exit tests/scan_shift/netlist.tcl
+  prepare "$1" "$2"
   netlists+=("$out/$1.v")
-  partitions+=(--partition "$1" "$3" "$out/$1.v")
-  shift 3
+  partitions+=(--partition "$1" "$out/$1.chains.txt" "$out/$1.v")
+  shift 2
 done
 
 # CELLS
@@ -66,7 +80,7 @@ step cells env SCAN_CELLS="$out/cells.v" yosys -q -c tests/scan_shift/cells.tcl
 
 # TESTBENCH
 step generate python3 tests/scan_shift/scan_shift.py generate --level "$level" \
-  --netlist "$out/$level.v" --report "$report" "${partitions[@]}" --out "$out"
+  --netlist "$out/$level.v" --report "$out/$level.chains.txt" "${partitions[@]}" --out "$out"
 cat "$out/generate.log"
 
 # The shift itself takes seconds, so the build is what counts. The DFG optimizer
@@ -76,7 +90,7 @@ step build verilator --binary --timing -fno-dfg -Wno-fatal -Wno-lint -Wno-style 
   --timescale 1ns/1ps --top-module scan_shift_tb --threads 1 -j "$threads" --build-jobs "$threads" \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Mdir "$out/obj" -o Vscan_shift_tb -I"$out" \
-  "$out/cells.v" tests/scan_shift/icg.v rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_64x64.sv \
+  "$out/cells.v" rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_64x64.sv \
   "${netlists[@]}" tests/scan_shift/scan_shift_tb.sv
 
 # SHIFT

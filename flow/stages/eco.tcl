@@ -1,0 +1,82 @@
+source flow/lib/session.tcl
+
+read_stage 5_2_route {SS FF}
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/5_3_eco_before.spef
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+report_stage_timing 5_3_eco_before 10
+report_hold_timing 5_3_eco_before
+
+# REPAIR
+# Every placed cell is locked, so that only new and resized cells move in
+# legalization. The pins of each net are recorded before the repair, and a
+# net whose pins changed or moved loses its wires and is routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set eco_setup_margin 10
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+set_dont_use $delay_cells
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion.rpt
+global_connect
+check_legal
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
+write_stage 5_3_eco
