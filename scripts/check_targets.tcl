@@ -240,12 +240,16 @@ run_check layers {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       incr wires
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-          lappend faults "[$net getName] routed on [[$shape getTechLayer] getName]"
+      # Opcodes 0 to 3 (path, junction, short, virtual wire) set the layer.
+      set decoder [odb::new_dbWireDecoder]
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != 12} {
+        if {$opcode <= 3 && [[$decoder getLayer] getRoutingLevel] > $limit} {
+          lappend faults "[$net getName] routed on [[$decoder getLayer] getName]"
           break
         }
       }
+      odb::delete_dbWireDecoder $decoder
     }
   }
   report_result layers [expr {[llength $faults] == 0}] \
