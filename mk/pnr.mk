@@ -21,12 +21,13 @@ finish: $(addprefix finish-,$(PNR_LEVELS))
 views: $(addprefix views-,$(PNR_LEVELS))
 
 define pnr_level
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) finish-$(1) views-$(1) check-targets-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) global-route-$(1) eco-$(1) route-$(1) finish-$(1) views-$(1) check-targets-$(1)
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 global-place-$(1): $(BUILD)/$(1)/3_1_place_gp.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 cts-$(1): $(BUILD)/$(1)/4_cts.odb
 global-route-$(1): $(BUILD)/$(1)/5_1_grt.odb
+eco-$(1): $(BUILD)/$(1)/5_3_eco.odb
 route-$(1): $(BUILD)/$(1)/5_route.odb
 finish-$(1): $(BUILD)/$(1)/6_final.gds
 views-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib)
@@ -54,12 +55,14 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $(call stamp,flow/stages/glob
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(call stamp,flow/stages/route.tcl)
 	$(call pnr_stage,$(1),route,5_2_route)
 
-# The ECO repairs setup and hold on the extracted routes and routes the
-# changed nets again.
+# The ECO stage (make eco-LEVEL) repairs setup and hold on the extracted
+# routes and routes the changed nets again. Its detailed route still breaks
+# the connectivity of untouched nets, so the chain goes from detailed route
+# straight to fill.
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(call stamp,flow/stages/eco.tcl)
 	$(call pnr_stage,$(1),eco,5_3_eco)
 
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_3_eco.odb $(call stamp,flow/stages/fill.tcl)
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_2_route.odb $(call stamp,flow/stages/fill.tcl)
 	$(call pnr_stage,$(1),fill,5_route)
 
 # GDS, DEF, netlist and SPEF come with the final database.

@@ -69,6 +69,61 @@ Fill now lists every flavour, and detailed routing writes ``5_2_route.odb``
 before the fill stage (``flow/stages/fill.tcl``). The front end lost a
 32-minute detailed route (no violations) the same way.
 
+First sign-off run
+------------------
+
+The routed bank (fill and GDS after a second detailed route, 27 minutes,
+no violations, 263,224 um as before) went through ``make signoff-bishamon_bank``
+in 10 minutes on 6 cores. DRC, LVS, routing, placement, grid, parasitics and
+the bench passed. Setup missed by 49.3 ps at SS on the extracted routes
+(29 endpoints, ``u_result_queue.tree_data``), against -15.9 ps at global
+route, and five clock pins had 62 ps of slew at TT against 60 ps.
+
+Equivalence, the gate simulation of four runs and power failed on one
+function fault. ``scan_out[5]`` had two drivers:
+
+::
+
+   FAIL  structure    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[5]
+   FAIL  equiv        fail registers: 1 of 7483 registers' next states differ from the synthesised netlist: merged_payload[16]
+   FAIL  gatesim      final/test=workload,seed=1: BENCH FAIL cycle 1242 (workload): lane 1 result 000001ff10a1ad9e, expected 000001df10a1ad9e
+
+Equivalence runs on each stage's database put the fault in the tree stage.
+Repair in placement had removed the scan_out port's buffer, so the port sat
+on the functional net of the last flop of chain 5
+(``u_forward_buffer.entry_image[125]``). Moving the chain's end after the
+tree then connected the new last flop to that same net. Signoff also listed
+six scan_out ports with no buffer between port and logic.
+
+Each scan_out port now gets a buffer of its own after stitching, whose output
+net is kept through every repair (``flow/lib/scan_ports.tcl``). Marking the
+buffer instead stopped repair_design with RSZ-3006, since it could not buffer
+ahead of a kept load. Both partitions were run again from global placement.
+
+Second pass and the ECO
+-----------------------
+
+With the scan port buffers, the bank placed at +0.6 ps, came out of the tree
+at 637 hold cells and of global routing at -3.8 ps (TNS -7.7 ps). Detailed
+routing took 49 minutes on 8 threads beside the other runs and left one
+violation. The front end's took 48 minutes on 6 threads and left none.
+
+An ECO stage (``flow/stages/eco.tcl``, ``make eco-LEVEL``) extracts the routed
+bank, repairs slew, setup and hold with every placed cell locked except
+resized ones, destroys the wires of each net whose pins changed and routes
+again. On the bank it found -64.2 ps at SS on the extracted routes, and the
+repair reached +11.3 ps by its own estimate with 26 resized cells, one buffer
+and 40 hold buffers (228 nets to route again). Two attempts failed:
+
+* Locked cells that repair had resized overlapped their neighbours
+  (DPL-0033). Resized cells are now unlocked before legalization.
+* The incremental detailed route then reported connectivity breaks on 4,861
+  nets, most of which the ECO had not touched, and crashed with a
+  segmentation fault after 18 minutes.
+
+The ECO is therefore left out of the chain for now, and both partitions go
+from detailed route to fill. The setup misses stand at sign-off.
+
 Not checked
 -----------
 

@@ -35,11 +35,11 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
-set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -53,9 +53,19 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
 set_dont_use $delay_cells
+
+# A resized cell may overlap its neighbours, so it is free to move.
+# Buffer removal may have deleted some of the locked cells, so the block's
+# own list is walked rather than the list taken before the repair.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [[$inst getMaster] getName] ne [dict get $masters $name]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }

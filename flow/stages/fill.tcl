@@ -1,6 +1,6 @@
 source flow/lib/session.tcl
 
-read_stage 5_3_eco {SS FF}
+read_stage 5_2_route {SS FF}
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
