@@ -16,9 +16,9 @@ STAMPS = $(BUILD)/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 $(BUILD)/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $* > $@.new
-	@if [ ! -e $@ ]; then mv $@.new $@; touch -d @0 $@; \
-	elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $* > $@.$$$$; \
+	if [ ! -e $@ ]; then touch -d @0 $@.$$$$; mv $@.$$$$ $@; \
+	elif cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 .PHONY: FORCE
 
 include $(sort $(wildcard mk/*.mk))

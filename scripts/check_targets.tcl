@@ -121,6 +121,9 @@ if {[info exists band_layer]} {
     foreach macro $macros {
       set bottom [expr {min($bottom, [[$macro getBBox] yMin] - round($macro_halo * $um))}]
     }
+    if {[info exists bank_m6_height]} {
+      set bottom [expr {$bottom + round($bank_m6_height * $um)}]
+    }
     set covered 0
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
