@@ -88,3 +88,63 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - not run
      - 60.3% after the tree
      - clock_tree.rst
+   * - 2026-12-25 route-1
+     - bishamon_bank
+     - global route (stopped)
+     - -52.8 after repair
+     - not recorded
+     - met
+     - 0
+     - not run
+     - 55.7%, RAM row edge to edge, M6 closed over the row
+     - bank_routing.rst
+   * - 2026-12-25 route-2
+     - bishamon_bank
+     - detailed route, fill failed (DPL-0050)
+     - -15.9 at global route
+     - -69.0
+     - met
+     - 0
+     - 0 (router)
+     - 54.9%, bank M6 under the band
+     - bank_routing.rst
+   * - 2026-12-25 signoff-1
+     - bishamon_bank
+     - sign-off FAIL
+     - -49.3
+     - -680.5
+     - +6.8
+     - 0
+     - drc pass, 0 router markers
+     - 54.9%; scan_out[5] had two drivers
+     - bank_routing.rst
+   * - 2026-12-25 route-3
+     - bishamon_bank
+     - GDS, sign-off FAIL (setup, slew, clock slew, one short)
+     - -64.2 (signoff -64.2)
+     - -355.4
+     - +7.3
+     - 0
+     - 1 router marker; drc pass
+     - 54.9%, SLVT 3.2%, 263,095 um
+     - bank_routing.rst
+   * - 2026-12-25 route-3
+     - bishamon_frontend
+     - GDS, sign-off FAIL (gatesim from random starts, unread inputs)
+     - +11.4 (signoff +2.7)
+     - 0
+     - +6.9
+     - 0
+     - 0 router markers; drc pass
+     - 60.4%, SLVT 2.5%, 367,761 um
+     - bank_routing.rst
+   * - 2026-12-25 eco-1
+     - bishamon_bank
+     - ECO detailed route crashed
+     - +11.3 (repair estimate)
+     - n/a
+     - met
+     - n/a
+     - 4,861 nets broken
+     - 228 nets rerouted
+     - bank_routing.rst

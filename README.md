@@ -11,15 +11,22 @@ stations, one front-end partition and four placements of one bank partition,
 with 20 SRAM macros.
 
 The design is not signed off. The full-size RTL passes its testbench at
-every level, and every level is placed on its designed floorplan. Clock
-trees are built in both partitions; routing, GDS and the sign-off run are not done yet.
+every level with full line and branch coverage. Both partitions are routed to
+GDS and have been through a complete sign-off run: the front end fails only on
+gate simulation from random starts and on its record, the bank also on setup
+(-64 ps at SS) and slew. The top level is placed, and its clock tree and
+routing are in progress. The misses are listed in signoff/pending.
 
 ![Placed top level: front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_3_place.png)
+
+![Routed bank partition: four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
 
 ## Targets and measured results
 
 The RTL of these figures is that of commit af4f7d3; the front-end synthesis
-figure is from commit ad3826f, whose front end is unchanged since. Each row
+figure is from commit ad3826f, whose front end is unchanged since. Sign-off
+figures are from the runs with `--record` whose figures stand in
+runs/signoff.csv. Each row
 names the run or record that made it.
 
 | Target | Specification | Measured | Run |
@@ -31,16 +38,21 @@ names the run or record that made it.
 | Bank cells (synthesis) | about 24,000 | 24,965 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
 | Front-end cells (synthesis) | about 18,000 | 29,320 | `make synth-bishamon_frontend` |
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
-| Setup at SS after placement, bank | 937 ps (no negative slack) | +50.6 ps | runs/partition_placement.rst |
-| Setup at SS after placement, front end | 937 ps | +21.1 ps | runs/partition_placement.rst |
 | Setup at SS after placement, top | 937 ps | +60.0 ps (ideal clocks) | doc/floorplan.rst, Placement |
-| Starting utilization, bank / front end | 52% / 55% | 53.0% / 56.8% after placement | runs/partition_placement.rst |
+| Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | doc/floorplan.rst |
 | Long leg aspect | about 3.5:1 | 2.7:1 (missed) | doc/floorplan.rst |
-| Partition clock trees: setup at SS, hold at SS and FF | no negative slack | bank +0.1 ps, front end +0.3 ps; hold met | runs/clock_tree.rst |
-| Register clock skew at SS, partitions | about 30 ps aim | 57 ps bank, 55 ps front end (missed) | runs/clock_tree.rst |
-| Bank global route | no overflow | 5,905 overflows over the RAM row (failed) | runs/clock_tree.rst |
-| Routing, IR drop, DRC, LVS, sign-off run | sign-off | not run yet | |
+| Setup at SS, routed and extracted, bank | no negative slack | -64.2 ps, 22 endpoints (missed) | runs/bank_routing.rst, route-3; sign-off slack |
+| Setup at SS, routed and extracted, front end | no negative slack | +2.7 ps (sign-off), +11.4 ps (flow) | runs/bank_routing.rst, route-3; sign-off slack |
+| Hold at FF, routed, bank / front end | no negative slack | +7.3 ps / +6.9 ps | sign-off slack |
+| Register clock skew at SS, partitions | about 30 ps aim | 44 ps bank, 60 ps front end (missed) | `6_final` clock report |
+| Clock-pin slew at TT | at most 60 ps | bank 61.6 ps on 5 pins (missed), front end met | sign-off clocks |
+| Global route, both partitions | no overflow | 0 | runs/bank_routing.rst |
+| DRC, LVS (metal trace), both partitions | clean | clean; one router short left in the bank | sign-off drc, lvs, routing |
+| SLVT share | at most 25% of cells | bank 3.2%, front end 2.5% | `6_final` area report |
+| Utilization after routing, bank / front end | (starting figure only) | 54.9% / 60.4% | `6_final` area report |
+| IR drop inside the partitions | 1% of the 3% share | passes sign-off ir | sign-off ir |
+| Top level: clock tree, routing, GDS, flat timing, bus plan | sign-off | not done yet | |
 
 ## Layout
 
@@ -54,12 +66,20 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It takes about 20 minutes on this machine. It runs the reference model's tests, the testbench through `signoff run
---only lock,design,bench,mutants` at each level, the traced comparison with
-the reference model, the four-state reset simulation, the bank's flow through
-global placement with the floorplan and scan target check, and `signoff run
---early` at every level. `make signoff` (not yet complete) rebuilds every level
-to GDS and runs the full sign-off. `make model` runs the Murphi models
+It takes about 25 minutes on this machine. It runs the reference model's tests, the testbench through `signoff run
+--only lock,design,bench,coverage,mutants` at each level, the traced
+comparison with the reference model, the four-state reset simulation, the
+bad-input tests of the project's own scan-shift, flat-timing, bus-plan and
+target scripts, the bank's flow through global placement with the floorplan
+and scan target check, and `signoff run --early` at every level.
+
+`make signoff` rebuilds every level to GDS, runs `signoff run` on each
+(partitions first) and then the project's own checks: flat timing across the
+levels at SS and FF, the bus-plan table, utilization, channels, SLVT share and
+clock-pin slew (`make own-checks`), the scan shift through every chain of each
+partition and of the assembled top (`make scan-shift`), and the four-state
+reset simulation. The top level's stages after placement are not yet part of
+it, so it stops at the top's GDS for now. `make model` runs the Murphi models
 (outside CI).
 
 Tools the project needs, all used where they are installed: the `signoff`
