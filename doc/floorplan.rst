@@ -201,25 +201,31 @@ the north channel. The output bus (4 x 43 and 4 credits, 176 wires) runs
 east in the south channel and north over the short leg on M7, next to the
 channel of ``u_bank3`` (115 + 51 + 2, its reset and eight scan joins).
 
-The band over the RAM row runs from the bank's M6 obstruction (36.72 um into
-the bank) to its north edge, 88.56 um. The bank's thinned straps (one pair in
-every 16.2 um) take 68 of its 1,384 M6 tracks. The channels are counted on
-M2, M4 and M6, less the top's rails and straps. Over the short-leg banks the
-top's M7 straps (0.288 um every 10.8 um a pair) take 141 of 2,092 tracks.
+The band runs from the bank's M6 obstruction (75.60 um into the bank) to its
+north edge, 49.68 um. Below it the bank keeps M6 over the lower part of its
+RAM row, where the nets between its two pin channels cross the middle pair
+(the bank routing record gives the reason). The bank's thinned straps (one
+pair in every 16.2 um) take 33 of the band's 776 M6 tracks. The channels are
+counted on M2, M4 and M6, less the top's rails and straps. Over the short-leg
+banks the top's M7 straps (0.288 um every 10.8 um a pair) take 141 of 2,092
+tracks.
 
 ================================  =========  =======  ========  ======
 Crossing                          Layers     Free     Derated   Budget
 ================================  =========  =======  ========  ======
-band over ``u_bank0``             M6         1,316    987       690
+band over ``u_bank0``             M6         743      557       390
 north channel over ``u_bank0``    M2 M4 M6   559      419       293
 south channel under ``u_bank0``   M2 M4 M6   678      508       355
 over ``u_bank1``                  M7         1,951    1,463     1,024
 over ``u_bank2``                  M7         1,951    1,463     1,024
 ================================  =========  =======  ========  ======
 
-The 512 wires past ``u_bank0`` take 36% of the band and the north channel
+The 512 wires past ``u_bank0`` take 52% of the band and the north channel
 together, the output bus 35% of the south channel, and the short leg at most
-24% of M7.
+24% of M7. The front end's far-bank pins still span the whole RAM row height
+(36.7 to 122 um), so the lower third of those wires must rise in the channel
+west of ``u_bank0`` to reach the band; the pins move into the band with the
+front end's next floorplan.
 
 The requests and returns of banks 2 and 3 turn north in the channel west of
 ``u_bank1``, which continues as the strip beside the short-leg banks. Its
@@ -240,7 +246,9 @@ stage's estimate allows for both:
   tracks, and the rest of the crossing takes the band.
 
 After placement the estimate gives, for each crossing, the nets that cross
-it (``reports/3_place.crossings.rpt``):
+it (``reports/3_place.crossings.rpt``). These figures are from the top's
+placement with the earlier band, which covered the whole RAM row (987
+derated tracks):
 
 ================================  ======  ======
 Crossing                          Nets    Use
