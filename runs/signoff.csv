@@ -1,0 +1,37 @@
+name,figure,value
+bishamon_bank,bench_insert_interval_cycles,2
+bishamon_bank,bench_latency_max_cycles,19
+bishamon_bank,bench_probes_per_cycle,4
+bishamon_bank,bench_probes_per_cycle_after_stall,4
+bishamon_bank,bench_probes_per_cycle_hot_bank,1
+bishamon_bank,bench_probes_per_cycle_random,3.236
+bishamon_bank,cell_area_um2,4892.81
+bishamon_bank,core_area_um2,15931.2
+bishamon_bank,die_area_um2,16770.7
+bishamon_bank,excepted_endpoints,0
+bishamon_bank,exceptions,2
+bishamon_bank,hold_slack_ns,0.007328
+bishamon_bank,period_ns,0.937
+bishamon_bank,power_mw,44.1711
+bishamon_bank,setup_slack_ns,-0.064206
+bishamon_bank,synth_cells,24965
+bishamon_bank,timed_endpoints,31912
+bishamon_bank,wire_length_um,263096
+bishamon_frontend,bench_insert_interval_cycles,2
+bishamon_frontend,bench_latency_max_cycles,19
+bishamon_frontend,bench_probes_per_cycle,4
+bishamon_frontend,bench_probes_per_cycle_after_stall,4
+bishamon_frontend,bench_probes_per_cycle_hot_bank,1
+bishamon_frontend,bench_probes_per_cycle_random,3.236
+bishamon_frontend,cell_area_um2,6662.16
+bishamon_frontend,core_area_um2,12384.4
+bishamon_frontend,die_area_um2,13097.3
+bishamon_frontend,excepted_endpoints,0
+bishamon_frontend,exceptions,2
+bishamon_frontend,hold_slack_ns,0.006947
+bishamon_frontend,period_ns,0.937
+bishamon_frontend,power_mw,47.497
+bishamon_frontend,setup_slack_ns,0.002719
+bishamon_frontend,synth_cells,29320
+bishamon_frontend,timed_endpoints,47096
+bishamon_frontend,wire_length_um,366165

@@ -12,10 +12,11 @@ with 20 SRAM macros.
 
 The design is not signed off. The full-size RTL passes its testbench at
 every level with full line and branch coverage. Both partitions are routed to
-GDS and have been through a complete sign-off run: the front end fails only on
-gate simulation from random starts and on its record, the bank also on setup
-(-64 ps at SS) and slew. The top level is placed, and its clock tree and
-routing are in progress. The misses are listed in signoff/pending.
+GDS and have been through a complete sign-off run, each ending OPEN: the front
+end on gate simulation from random starts, the bank also on setup (-64 ps at
+SS), slew and one router short (runs/partition_signoff.rst). The top level is
+placed, and its clock tree and routing are in progress. The misses are listed
+in signoff/pending.
 
 ![Placed top level: front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_3_place.png)
 
@@ -42,8 +43,8 @@ names the run or record that made it.
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | doc/floorplan.rst |
 | Long leg aspect | about 3.5:1 | 2.7:1 (missed) | doc/floorplan.rst |
-| Setup at SS, routed and extracted, bank | no negative slack | -64.2 ps, 22 endpoints (missed) | runs/bank_routing.rst, route-3; sign-off slack |
-| Setup at SS, routed and extracted, front end | no negative slack | +2.7 ps (sign-off), +11.4 ps (flow) | runs/bank_routing.rst, route-3; sign-off slack |
+| Setup at SS, routed and extracted, bank | no negative slack | -64.2 ps, 22 endpoints (missed) | runs/partition_signoff.rst |
+| Setup at SS, routed and extracted, front end | no negative slack | +2.7 ps (sign-off), +11.4 ps (flow) | runs/partition_signoff.rst |
 | Hold at FF, routed, bank / front end | no negative slack | +7.3 ps / +6.9 ps | sign-off slack |
 | Register clock skew at SS, partitions | about 30 ps aim | 44 ps bank, 60 ps front end (missed) | `6_final` clock report |
 | Clock-pin slew at TT | at most 60 ps | bank 61.6 ps on 5 pins (missed), front end met | sign-off clocks |
