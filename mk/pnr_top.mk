@@ -12,34 +12,44 @@ endef
 
 # PARTITION VIEWS
 # By default the top reads the abstracts and timing views that the partition
-# flow writes after its clock tree. TOP_VIEWS=place writes them here from the
-# placed partitions instead, one session a corner, so that the top can be
-# placed before the partitions have trees.
+# flow writes after its clock tree. TOP_VIEWS=place, tree or final writes them
+# here instead, one session a corner, from the partitions' 3_place, 4_cts or
+# 6_final databases in TOP_PARTITION_BUILD. The placed views let the top be
+# placed before the partitions have trees. The final views are timed on the
+# partitions' own SPEF.
 TOP_VIEWS ?= cts
 TOP_VIEW_CORNERS := SS TT FF
+TOP_PARTITION_BUILD ?= $(BUILD)
+TOP_VIEW_STAGE := $(patsubst $(TOP_VIEWS)=%,%,$(filter $(TOP_VIEWS)=%,place=3_place tree=4_cts final=6_final))
 
-ifeq ($(TOP_VIEWS),place)
+ifneq ($(TOP_VIEW_STAGE),)
 TOP_VIEW_DIR := $(BUILD)/bishamon/views
 TOP_INPUTS := $(foreach partition,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(partition).lef \
   $(TOP_VIEW_DIR)/$(partition)_SS.lib)
+TOP_TIMED_VIEWS := $(foreach partition,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(partition)_SS.lib \
+  $(TOP_VIEW_DIR)/$(partition)_FF.lib)
 TOP_ALL_VIEWS := $(foreach partition,$(TOP_PARTITIONS),$(TOP_VIEW_DIR)/$(partition).lef \
   $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/$(partition)_$(corner).lib))
+TOP_VIEW_SOURCES = $(TOP_PARTITION_BUILD)/$(1)/$(TOP_VIEW_STAGE).odb \
+  $(if $(filter final,$(TOP_VIEWS)),$(TOP_PARTITION_BUILD)/$(1)/6_final.spef)
+TOP_VIEW_ENV = PARTITION=$(1) PARTITION_BUILD=$(TOP_PARTITION_BUILD) VIEW_STAGE=$(TOP_VIEW_STAGE) \
+  VIEW_CORNER=$(2) TOP_VIEW_DIR=$(TOP_VIEW_DIR)
 
-define top_place_views
-$(TOP_VIEW_DIR)/$(1)_SS.lib $(TOP_VIEW_DIR)/$(1).lef &: $(BUILD)/$(1)/3_place.odb \
+define top_written_views
+$(TOP_VIEW_DIR)/$(1)_SS.lib $(TOP_VIEW_DIR)/$(1).lef &: $(call TOP_VIEW_SOURCES,$(1)) \
     constraints/$(1).func.sdc $(TOP_FLOW)/partition_views.tcl flow/lib/platform.tcl
-	$$(call top_session,PARTITION=$(1) VIEW_STAGE=3_place VIEW_CORNER=SS TOP_VIEW_DIR=$(TOP_VIEW_DIR),\
-	  $(TOP_FLOW)/partition_views.tcl,views_$(1)_SS)
+	$$(call top_session,$(call TOP_VIEW_ENV,$(1),SS),$(TOP_FLOW)/partition_views.tcl,views_$(1)_SS)
 
-$(TOP_VIEW_DIR)/$(1)_%.lib: $(BUILD)/$(1)/3_place.odb constraints/$(1).func.sdc \
+$(TOP_VIEW_DIR)/$(1)_%.lib: $(call TOP_VIEW_SOURCES,$(1)) constraints/$(1).func.sdc \
     $(TOP_FLOW)/partition_views.tcl flow/lib/platform.tcl
-	$$(call top_session,PARTITION=$(1) VIEW_STAGE=3_place VIEW_CORNER=$$* TOP_VIEW_DIR=$(TOP_VIEW_DIR),\
-	  $(TOP_FLOW)/partition_views.tcl,views_$(1)_$$*)
+	$$(call top_session,$(call TOP_VIEW_ENV,$(1),$$*),$(TOP_FLOW)/partition_views.tcl,views_$(1)_$$*)
 endef
-$(foreach partition,$(TOP_PARTITIONS),$(eval $(call top_place_views,$(partition))))
+$(foreach partition,$(TOP_PARTITIONS),$(eval $(call top_written_views,$(partition))))
 else
 TOP_VIEW_DIR :=
 TOP_INPUTS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/$(partition)_SS.lib)
+TOP_TIMED_VIEWS := $(foreach partition,$(TOP_PARTITIONS),$(BUILD)/$(partition)/$(partition)_SS.lib \
+  $(BUILD)/$(partition)/$(partition)_FF.lib)
 TOP_ALL_VIEWS := $(foreach partition,$(TOP_PARTITIONS),\
   $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD)/$(partition)/$(partition)_$(corner).lib))
 endif
@@ -50,10 +60,15 @@ endif
 TOP_PARTITION_TIMING ?= views
 TOP_ENV := LEVEL=bishamon TOP_VIEW_DIR=$(TOP_VIEW_DIR) TOP_PARTITION_TIMING=$(TOP_PARTITION_TIMING)
 
-.PHONY: views-bishamon floorplan-bishamon place-bishamon bumps-bishamon
+.PHONY: views-bishamon floorplan-bishamon place-bishamon cts-bishamon global-route-bishamon route-bishamon \
+  finish-bishamon bumps-bishamon
 views-bishamon: $(TOP_ALL_VIEWS)
 floorplan-bishamon: $(BUILD)/bishamon/2_floorplan.odb
 place-bishamon: $(BUILD)/bishamon/3_place.odb
+cts-bishamon: $(BUILD)/bishamon/4_cts.odb
+global-route-bishamon: $(BUILD)/bishamon/5_1_grt.odb
+route-bishamon: $(BUILD)/bishamon/5_route.odb
+finish-bishamon: $(BUILD)/bishamon/6_final.gds
 bumps-bishamon: $(BUILD)/bishamon/power_sources.toml
 
 $(BUILD)/bishamon/2_floorplan.odb: $(BUILD)/bishamon/synth.v constraints/bishamon.func.sdc \
@@ -64,6 +79,30 @@ $(BUILD)/bishamon/2_floorplan.odb: $(BUILD)/bishamon/synth.v constraints/bishamo
 $(BUILD)/bishamon/3_place.odb: $(BUILD)/bishamon/2_floorplan.odb $(TOP_LIB) flow/scan/stitch_chains.tcl \
     $(TOP_FLOW)/3_place.tcl $(TOP_FLOW)/stations.tcl $(TOP_FLOW)/crossings.tcl
 	$(call top_session,$(TOP_ENV),$(TOP_FLOW)/3_place.tcl,3_place)
+
+# The clock tree and the stages after it time setup at SS and hold at FF, so
+# they read both corners' views.
+$(BUILD)/bishamon/4_cts.odb: $(BUILD)/bishamon/3_place.odb $(TOP_TIMED_VIEWS) $(TOP_LIB) \
+    flow/lib/clock.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/4_cts.tcl
+	$(call top_session,$(TOP_ENV),$(TOP_FLOW)/4_cts.tcl,4_cts)
+
+# Global routing writes 5_1_grt.odb only without overflow and with setup
+# near met. Detailed routing, antenna check and fill start from it.
+$(BUILD)/bishamon/5_1_grt.odb: $(BUILD)/bishamon/4_cts.odb $(TOP_LIB) flow/lib/clock.tcl $(TOP_FLOW)/clock.tcl \
+    $(TOP_FLOW)/crossings.tcl $(TOP_FLOW)/5_1_grt.tcl
+	$(call top_session,$(TOP_ENV),$(TOP_FLOW)/5_1_grt.tcl,5_1_grt)
+
+$(BUILD)/bishamon/5_route.odb: $(BUILD)/bishamon/5_1_grt.odb $(TOP_LIB) $(TOP_FLOW)/5_2_route.tcl
+	$(call top_session,$(TOP_ENV),$(TOP_FLOW)/5_2_route.tcl,5_2_route)
+
+# GDS, DEF, netlist and SPEF come with the final database. The partitions'
+# GDS are merged from TOP_PARTITION_GDS, by default only with their final
+# views. Without them their cells stay empty.
+TOP_PARTITION_GDS ?= $(if $(filter final,$(TOP_VIEWS)),\
+  $(foreach partition,$(TOP_PARTITIONS),$(TOP_PARTITION_BUILD)/$(partition)/6_final.gds))
+$(BUILD)/bishamon/6_final.gds: $(BUILD)/bishamon/5_route.odb $(TOP_PARTITION_GDS) $(TOP_LIB) \
+    flow/lib/clock.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/6_finish.tcl
+	$(call top_session,$(TOP_ENV) PARTITION_GDS="$(strip $(TOP_PARTITION_GDS))",$(TOP_FLOW)/6_finish.tcl,6_final)
 
 # The sign-off tool takes the bumps as feed points on the M9 straps.
 $(BUILD)/bishamon/power_sources.toml: $(BUILD)/bishamon/2_floorplan.odb $(TOP_FLOW)/bumps.tcl

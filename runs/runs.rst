@@ -148,3 +148,13 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 4,861 nets broken
      - 228 nets rerouted
      - bank_routing.rst
+   * - 2026-12-25 top-route-1
+     - bishamon
+     - global route (detailed route running)
+     - +0.3 at global route
+     - 0
+     - +1.8
+     - 0
+     - not run
+     - 15.9% of rows; earlier partition views
+     - top_route.rst

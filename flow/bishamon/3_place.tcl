@@ -1,6 +1,7 @@
 source flow/lib/session.tcl
 source flow/bishamon/partitions.tcl
 source flow/bishamon/areas.tcl
+source flow/bishamon/crossings.tcl
 
 read_top_stage 2_floorplan
 read_constraints func
@@ -52,25 +53,9 @@ write_stage 3_place
 
 # CONGESTION
 # A global route of the placed top gives the congestion estimate and the
-# tracks that each bus crossing takes. It is not kept. The router copies a
-# partition's obstructions on the layer below its top layer onto the top
-# layer, which would close M7 over the banks' logic, so the estimate routes
-# with M8 as a top layer of no capacity.
+# tracks that each bus crossing takes. It is not kept.
 set guides $build_dir/3_place.guides
-set_routing_layers -signal $min_routing_layer-M8 -clock $platform_min_clock_layer-M8
-set_global_routing_layer_adjustment M8 1.0
-
-# The router also halves M6 over a bank's M5 obstruction, so left to itself
-# it takes the channels beside u_bank0 past their budget and leaves the band
-# over the RAM row nearly empty. M4 and M6 in those channels are held to 70%
-# of their derated tracks, and the rest of the crossing takes the band.
-set areas [top_areas]
-lassign [partition_box u_bank0] bank_x0 bank_y0 bank_x1 bank_y1
-foreach {low high} [list [lindex [dict get $areas south] 1] $bank_y0 $bank_y1 [notch_corner y]] {
-  foreach layer {M4 M6} {
-    set_global_routing_region_adjustment [list $bank_x0 $low $bank_x1 $high] -layer $layer -adjustment 0.3
-  }
-}
+set_top_routing_layers
 utl::teeStringBegin
 global_route -congestion_iterations 10 -guide_file $guides \
   -congestion_report_file $report_dir/3_place.congestion.rpt -allow_congestion -verbose
@@ -78,5 +63,5 @@ set log [utl::teeStringEnd]
 set summary [open $report_dir/3_place.congestion.rpt a]
 puts $summary [join [regexp -all -inline -line {^(?:Layer|M\d|Total) .*$} $log] \n]
 close $summary
-source flow/bishamon/crossings.tcl
+report_crossings $guides 3_place
 file delete $guides

@@ -121,45 +121,95 @@ proc open_band {inst layer} {
   return [list [expr {$origin_y + $low}] [expr {$origin_y + [$master getHeight]}]]
 }
 
-set block [ord::get_db_block]
-set um [$block getDbUnitsPerMicron]
-set guide_nets [read_guides $guides]
-set bank0 [[$block findInst u_bank0] getBBox]
-set bank1 [[$block findInst u_bank1] getBBox]
-set bank2 [[$block findInst u_bank2] getBBox]
-set south [dict get [top_areas] south]
-set middle_x [expr {([$bank0 xMin] + [$bank0 xMax]) / 2}]
-
-lassign [open_band [$block findInst u_bank0] M6] band_low band_high
-set crossings [list \
-  "over u_bank0 RAM row" M6 x $middle_x $band_low $band_high \
-  "south channel under u_bank0" {M2 M4 M6} x $middle_x [expr {round([lindex $south 1] * $um)}] \
-    [expr {round([lindex $south 3] * $um)}] \
-  "north channel over u_bank0" {M2 M4 M6} x $middle_x [$bank0 yMax] [expr {round([notch_corner y] * $um)}] \
-  "over u_bank1" M7 y [expr {([$bank1 yMin] + [$bank1 yMax]) / 2}] [$bank1 xMin] [$bank1 xMax] \
-  "over u_bank2" M7 y [expr {([$bank2 yMin] + [$bank2 yMax]) / 2}] [$bank2 xMin] [$bank2 xMax]]
-
-set report [open $report_dir/3_place.crossings.rpt w]
-set header [format "%-30s %-9s %7s %7s %8s %7s %6s %7s" crossing layers tracks free derated budget nets "use %"]
-puts $report $header
-puts $header
-foreach {name layers along at low high} $crossings {
-  set total 0
-  set free 0
-  foreach layer $layers {
-    lassign [free_track_count $layer $along $at $low $high] layer_total layer_free
-    incr total $layer_total
-    incr free $layer_free
-  }
-  set derated [expr {int($free * (1 - $layer_derating))}]
-  set budget [expr {int(0.7 * $derated)}]
-  set nets [nets_across $guide_nets $layers $along $at $low $high]
-  set line [format "%-30s %-9s %7d %7d %8d %7d %6d %6.1f%%" $name [join $layers /] $total $free $derated \
-    $budget $nets [expr {100.0 * $nets / max($derated, 1)}]]
-  puts $report $line
-  puts $line
-  if {$nets > $budget} {
-    puts "crossings: $name takes $nets tracks, over its budget of $budget"
-  }
+# ROUTING LAYERS
+# The top routes M2 to M7. The global router copies a partition's
+# obstructions on the layer below its top layer onto the top layer, which
+# would close M7 over the banks' logic, so it routes with M8 as a top layer
+# of no capacity. It also counts only about half of M6 over a bank's M5
+# obstruction, which is the band over the RAM row where the crossing past
+# u_bank0 is planned, so M6 is left without derating. Region adjustments are
+# not used: on edges that the straps already close, the router's reduction
+# wraps around to a capacity of 65,535 (GRT-0113).
+proc set_top_routing_layers {} {
+  global min_routing_layer max_routing_layer platform_min_clock_layer layer_derating
+  set_routing_layers -signal $min_routing_layer-M8 -clock $platform_min_clock_layer-M8
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_derating
+  set_global_routing_layer_adjustment M6 0
+  set_global_routing_layer_adjustment M8 1.0
 }
-close $report
+
+# Total overflow in the router's final congestion report.
+proc route_overflow {log} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$} $log]
+  if {[llength $totals] == 0} {
+    error "crossings: the router's log has no congestion total"
+  }
+  return [lindex $totals end]
+}
+
+# No guide may lie above the top routing layer, which the detailed router
+# would not follow.
+proc check_guide_layers {guides top_layer} {
+  set tech [[ord::get_db] getTech]
+  set top [[$tech findLayer $top_layer] getRoutingLevel]
+  set above 0
+  dict for {net boxes} [read_guides $guides] {
+    foreach box $boxes {
+      if {[[$tech findLayer [lindex $box 4]] getRoutingLevel] > $top} {
+        incr above
+      }
+    }
+  }
+  if {$above > 0} {
+    error "crossings: $above guides lie above $top_layer"
+  }
+  puts "crossings: every guide lies on $top_layer or below"
+}
+
+# REPORT
+# Nets across each crossing against its budget, from the guides of a global
+# route, written to reports/STAGE.crossings.rpt.
+proc report_crossings {guides stage} {
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  set guide_nets [read_guides $guides]
+  set bank0 [[$block findInst u_bank0] getBBox]
+  set bank1 [[$block findInst u_bank1] getBBox]
+  set bank2 [[$block findInst u_bank2] getBBox]
+  set south [dict get [top_areas] south]
+  set middle_x [expr {([$bank0 xMin] + [$bank0 xMax]) / 2}]
+
+  lassign [open_band [$block findInst u_bank0] M6] band_low band_high
+  set crossings [list \
+    "over u_bank0 RAM row" M6 x $middle_x $band_low $band_high \
+    "south channel under u_bank0" {M2 M4 M6} x $middle_x [expr {round([lindex $south 1] * $um)}] \
+      [expr {round([lindex $south 3] * $um)}] \
+    "north channel over u_bank0" {M2 M4 M6} x $middle_x [$bank0 yMax] [expr {round([notch_corner y] * $um)}] \
+    "over u_bank1" M7 y [expr {([$bank1 yMin] + [$bank1 yMax]) / 2}] [$bank1 xMin] [$bank1 xMax] \
+    "over u_bank2" M7 y [expr {([$bank2 yMin] + [$bank2 yMax]) / 2}] [$bank2 xMin] [$bank2 xMax]]
+
+  set report [open $::report_dir/$stage.crossings.rpt w]
+  set header [format "%-30s %-9s %7s %7s %8s %7s %6s %7s" crossing layers tracks free derated budget nets "use %"]
+  puts $report $header
+  puts $header
+  foreach {name layers along at low high} $crossings {
+    set total 0
+    set free 0
+    foreach layer $layers {
+      lassign [free_track_count $layer $along $at $low $high] layer_total layer_free
+      incr total $layer_total
+      incr free $layer_free
+    }
+    set derated [expr {int($free * (1 - $::layer_derating))}]
+    set budget [expr {int(0.7 * $derated)}]
+    set nets [nets_across $guide_nets $layers $along $at $low $high]
+    set line [format "%-30s %-9s %7d %7d %8d %7d %6d %6.1f%%" $name [join $layers /] $total $free $derated \
+      $budget $nets [expr {100.0 * $nets / max($derated, 1)}]]
+    puts $report $line
+    puts $line
+    if {$nets > $budget} {
+      puts "crossings: $name takes $nets tracks, over its budget of $budget"
+    }
+  }
+  close $report
+}

@@ -6,7 +6,12 @@ foreach name {PARTITION VIEW_STAGE VIEW_CORNER TOP_VIEW_DIR} {
 set partition $::env(PARTITION)
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(TOP_VIEW_DIR)
-set database build/$partition/$::env(VIEW_STAGE).odb
+set build_root [expr {[info exists ::env(BUILD)] && $::env(BUILD) ne "" ? $::env(BUILD) : "build"}]
+if {[info exists ::env(PARTITION_BUILD)] && $::env(PARTITION_BUILD) ne ""} {
+  set build_root $::env(PARTITION_BUILD)
+}
+set stage $::env(VIEW_STAGE)
+set database $build_root/$partition/$stage.odb
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 if {$thread_count < 1 || $thread_count > 8} {
   error "views: THREADS must be 1 to 8, not $thread_count"
@@ -93,10 +98,29 @@ foreach line [split $text \n] {
   }
 }
 close $out
+
+# A database with a clock tree is timed with propagated clocks, so that the
+# view's arcs and its clock tree path carry the partition's insertion delay.
+# The final database is timed on its own extraction.
+set tree_built [expr {![string match {[23]_*} $stage]}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 set ::env(SIGNOFF_MODE) func
 read_sdc $filtered
 file delete $filtered
 platform_set_rc
-estimate_parasitics -placement
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage eq "6_final"} {
+  set spef $build_root/$partition/6_final.spef
+  if {![file exists $spef]} {
+    error "views: $spef is missing, the final view needs the partition's extraction"
+  }
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${partition}_$corner -cell_name $partition $view_dir/${partition}_$corner.lib
 puts "views: ${partition}_$corner.lib from $database"

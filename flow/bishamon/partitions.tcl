@@ -10,7 +10,7 @@ proc view_file {master suffix} {
   if {[info exists ::env(TOP_VIEW_DIR)] && $::env(TOP_VIEW_DIR) ne ""} {
     set path $::env(TOP_VIEW_DIR)/$master$suffix
   } else {
-    set path $::flow_root/build/$master/$master$suffix
+    set path $::build_root/$master/$master$suffix
   }
   if {![file exists $path]} {
     error "partitions: $path is missing, run make views-bishamon"

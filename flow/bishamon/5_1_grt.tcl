@@ -1,0 +1,80 @@
+source flow/lib/session.tcl
+source flow/lib/clock.tcl
+source flow/bishamon/partitions.tcl
+source flow/bishamon/areas.tcl
+source flow/bishamon/crossings.tcl
+source flow/bishamon/clock.tcl
+
+platform_read_liberty {SS FF}
+read_partition_timing SS
+read_partition_timing FF
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+
+# ROUTING LAYERS
+set_top_routing_layers
+
+# GLOBAL ROUTE
+# Overflow is judged here rather than by the router, so that the routes, the
+# congestion report and the crossing report are kept on a miss.
+set guides $build_dir/5_1_grt.guides
+pin_access
+utl::teeStringBegin
+global_route -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
+  -congestion_report_file $report_dir/5_1_grt.congestion.rpt
+set log [utl::teeStringEnd]
+set overflow [route_overflow $log]
+report_crossings $guides 5_1_grt
+check_guide_layers $guides $max_routing_layer
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_before_repair 10
+if {$overflow > 0} {
+  write_db $build_dir/5_1_grt_failed.odb
+  error "flow: global route left $overflow overflow edges, see $report_dir/5_1_grt.congestion.rpt"
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Slew and setup are repaired on the routed lengths, the hold cells held as
+# after the tree, and then hold with scan_en free. Cells that move are
+# routed again incrementally.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
+unset_dont_use $delay_cells
+unset_dont_touch [get_cells [hold_cells]]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $delay_cells
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -verbose -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
+set overflow [route_overflow [utl::teeStringEnd]]
+global_connect
+set_dont_touch [get_cells [hold_cells]]
+
+check_legal
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt 20
+report_hold_timing 5_1_grt
+report_corner_slack 5_1_grt
+report_register_latency 5_1_grt
+report_partition_clocks 5_1_grt
+report_area 5_1_grt
+
+# JUDGEMENT
+# The database for detailed routing is written only without overflow and
+# with setup near met, since a detailed route takes most of an hour.
+set route_setup_floor 20
+set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+if {$overflow > 0 || $wns < -$route_setup_floor} {
+  write_db $build_dir/5_1_grt_failed.odb
+  error [format "flow: %d overflow edges and setup WNS %.1f ps after repair, so no detailed route" $overflow $wns]
+}
+write_stage 5_1_grt
+
