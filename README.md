@@ -14,8 +14,10 @@ The design is not signed off. The full-size RTL passes its testbench at
 every level with full line and branch coverage. Both partitions are routed to
 GDS and have been through a complete sign-off run, each ending OPEN: the front
 end on gate simulation from random starts, the bank also on setup (-64 ps at
-SS), slew and one router short (runs/partition_signoff.rst). The top level is
-placed, and its clock tree and routing are in progress. The misses are listed
+SS), slew and one router short (runs/partition_signoff.rst). The top level has
+a clock tree and routes globally with no overflow (runs/top_route.rst), on
+partition views from before the bank's final floorplan; its detailed route,
+GDS, flat timing and bus-plan table are not done yet. The misses are listed
 in signoff/pending.
 
 ![Placed top level: front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_3_place.png)
