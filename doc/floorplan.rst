@@ -110,25 +110,38 @@ Every request, return, credit and reset path has two stations. A station is
 found from the data flow, not from its name: the script walks from the
 sending partition's pins through combinational cells to the first flops
 (station 0) and on to the next (station 1). Each station is packed as a block
-in its channel, at the end nearest the pins that it serves, and held there
-through global placement. It is legalized with the rest.
+in its area, nearest the pins that it serves unless the plan below says
+otherwise, and held there through global placement. It is legalized with the
+rest.
 
-==================  =======================  ==========================
-Bank                Front-end station        Bank station
-==================  =======================  ==========================
-``u_bank0``         west of ``u_bank0``      west of ``u_bank0``
-``u_bank1``         west of ``u_bank1``      west of ``u_bank1``
-``u_bank2``         west of ``u_bank1``      inside corner
-``u_bank3``         west of ``u_bank1``      strip west of ``u_bank2``
-==================  =======================  ==========================
+==================  ====================================  ==========================
+Bank                Front-end station                     Bank station
+==================  ====================================  ==========================
+``u_bank0``         west of ``u_bank0``                   west of ``u_bank0``
+``u_bank1``         west of ``u_bank1``, level with its   west of ``u_bank1``
+                    ports
+``u_bank2``         north channel over ``u_bank0``, at    inside corner
+                    its east end
+``u_bank3``         north channel over ``u_bank0``, at    strip west of ``u_bank2``
+                    its east end
+==================  ====================================  ==========================
 
 On a request and a return credit, station 0 is the front-end station. On a
 return and a request credit, station 0 is the bank station. The reset
-stations of a bank use the same two areas, both at the end nearest the bank.
-The requests to the far banks cross ``u_bank0`` and meet their first station
-west of ``u_bank1``. That segment is about 150 um of wire with no room for a
+stations of a bank use the same two areas. The requests to ``u_bank1`` pass
+under ``u_bank0`` and meet both stations west of ``u_bank1``, level with its
+ports in its lower 36 um. Those to ``u_bank2`` and ``u_bank3`` cross
+``u_bank0`` on the band and in the north channel and meet their first station
+at the east end of the north channel, next to the inside corner, where they
+turn north. Each crossing segment is about 150 um of wire with no room for a
 repeater over the bank, driven by the front end's port register into a
 station flop, so it has the whole cycle.
+
+Until the top's third routing run, the front-end stations of all three far
+banks stood west of ``u_bank1``. That channel then held about 760 flops, the
+global router spread their local wiring over the band at ``u_bank0``'s east
+end, and the band carried 5 of the crossing nets while 55 edges of overflow
+remained beside the channel (top routing record).
 
 The output lanes take their first station in the south channel under the foot
 of the short leg and the second at the inside corner. That splits the route

@@ -20,13 +20,10 @@ set_top_routing_layers
 # Overflow is judged here rather than by the router, so that the routes, the
 # congestion report and the crossing report are kept on a miss.
 #
-# No overflow is allowed. With the bank's band over the upper part of its RAM
-# row only, the far banks' buses climb the channel between u_bank0 and
-# u_bank1 and the router left 55 edges of overflow; allowed through, the
-# repair below then re-routed each new repeater's net with the maze router
-# over the congested region and did not finish its first pass in 55 minutes
-# (top routing record). The floorplan change that removes the climb is
-# listed as pending.
+# No overflow is allowed. Allowed through, the repair below re-routes each
+# new repeater's net with the maze router over the congested region, and with
+# 55 edges of overflow it did not finish its first pass in 55 minutes (top
+# routing record).
 set overflow_limit 0
 set guides $build_dir/5_1_grt.guides
 pin_access

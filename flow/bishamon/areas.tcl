@@ -30,6 +30,7 @@ proc top_areas {} {
   dict set areas lanes [list $fe_x0 $fe_y1 $fe_x1 [notch_corner y]]
   dict set areas south [list $core_x0 $core_y0 $core_x1 $fe_y0]
   dict set areas west_of_bank0 [list $fe_x1 $y0(0) $x0(0) $y1(0)]
+  dict set areas over_bank0 [list $x0(0) $y1(0) $x1(0) [notch_corner y]]
   dict set areas west_of_bank1 [list $x1(0) $y0(1) $x0(1) $y1(1)]
   dict set areas corner [list $short_x0 $y1(1) $core_x1 $y0(2)]
   dict set areas west_of_bank2 [list $short_x0 $y0(2) $x0(2) $y1(2)]

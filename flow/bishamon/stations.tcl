@@ -1,13 +1,21 @@
 # STATION PLAN
-# Per bank, the channel of the front-end station and of the bank station.
-# Requests to the far banks cross bank 0 and meet their first station west of
-# bank 1. Banks 2 and 3 take their second one at the inside corner and in the
-# strip beside bank 2.
+# Per bank, the area of the front-end station and of the bank station. A
+# station starts in its area nearest the pins that it serves, or with ":east"
+# at the area's east end, or with ":bank" nearest the bank's pins. Requests to
+# bank 1 pass under bank 0 in the south channel and meet both stations west
+# of bank 1, level with its ports. Those to banks 2 and 3 cross bank 0 on the
+# band and in the north channel and meet their first station in the north
+# channel over bank 0 at its east end, next to the inside corner; they take
+# their second one at the inside corner and in the strip beside bank 2. With
+# all three far banks' first stations west of bank 1, that channel held about
+# 760 flops, and the global router spread their local wiring over the band at
+# bank 0's east end, which then carried 5 of the crossing nets (top routing
+# record).
 set station_plan {
   0 {west_of_bank0 west_of_bank0}
-  1 {west_of_bank1 west_of_bank1}
-  2 {west_of_bank1 corner}
-  3 {west_of_bank1 west_of_bank2}
+  1 {west_of_bank1:bank west_of_bank1}
+  2 {over_bank0:east corner}
+  3 {over_bank0:east west_of_bank2}
 }
 
 proc pins_of {inst pattern} {
@@ -170,10 +178,16 @@ proc seed_in {insts area anchor} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $um / $um}]
   }
   if {[llength $cells] == 0} return
+  set area [lindex [split $area :] 0]
   lassign [dict get $::areas $area] x0 y0 x1 y1
   set margin 1.5
-  set width [expr {min($x1 - $x0 - 2 * $margin, max(4.0, sqrt(2 * $cell_area)))}]
-  set height [expr {2 * $cell_area / $width + $::row_height}]
+  if {$y1 - $y0 >= $x1 - $x0} {
+    set width [expr {min($x1 - $x0 - 2 * $margin, max(4.0, sqrt(2 * $cell_area)))}]
+    set height [expr {2 * $cell_area / $width + $::row_height}]
+  } else {
+    set height [expr {min($y1 - $y0 - 2 * $margin, max(4.0, sqrt(2 * $cell_area)))}]
+    set width [expr {2 * $cell_area / ($height - $::row_height)}]
+  }
   set inner [list [expr {$x0 + $margin + $width / 2}] [expr {$y0 + $margin + $height / 2}] \
     [expr {$x1 - $margin - $width / 2}] [expr {$y1 - $margin - $height / 2}]]
   lassign [free_center $area $inner $anchor $width $height] center_x center_y
@@ -191,6 +205,19 @@ proc seed_in {insts area anchor} {
     dict set ::seeded $inst 1
     dict set ::pinned $inst 1
     set x [expr {$x + $cell_width}]
+  }
+}
+
+# The point that a station starts nearest: the pins that it serves, or with
+# ":east" the east end of its area, or with ":bank" the bank's pins.
+proc station_anchor {area own_pins bank_pins} {
+  lassign [split $area :] name anchor_at
+  lassign [dict get $::areas $name] x0 y0 x1 y1
+  switch -- $anchor_at {
+    "" { return [pins_center $own_pins] }
+    east { return [list $x1 [expr {($y0 + $y1) / 2}]] }
+    bank { return [pins_center $bank_pins] }
+    default { error "stations: unknown anchor $anchor_at in $area" }
   }
 }
 
@@ -238,16 +265,16 @@ foreach {bank plan} $station_plan {
     } else {
       lassign [path_stations $bank_pins forward] bank_side frontend_side
     }
-    seed_in $frontend_side $near_frontend [pins_center $frontend_pins]
-    seed_in $bank_side $near_bank [pins_center $bank_pins]
+    seed_in $frontend_side $near_frontend [station_anchor $near_frontend $frontend_pins $bank_pins]
+    seed_in $bank_side $near_bank [station_anchor $near_bank $bank_pins $bank_pins]
   }
 
   # The reset stations lead from the pin register to the bank, and both start
   # at the end of their channel nearest the bank.
   set reset_pin [pins_of u_bank$bank rst_n]
   lassign [path_stations $reset_pin backward] bank_side frontend_side
-  seed_in $frontend_side $near_frontend [pins_center $reset_pin]
-  seed_in $bank_side $near_bank [pins_center $reset_pin]
+  seed_in $frontend_side $near_frontend [station_anchor $near_frontend $reset_pin $reset_pin]
+  seed_in $bank_side $near_bank [station_anchor $near_bank $reset_pin $reset_pin]
 }
 
 # Output lanes: the first station in the south channel under the foot of the
