@@ -293,7 +293,7 @@ Layer    Direction   Width (um)  Pitch (um)   Where
 M1, M2   rails       0.018       0.54         rows in every channel
 M5       vertical    0.120       5.4 a pair   channels and station areas
 M6       horizontal  0.288       5.4 a pair   channels and station areas
-M7       vertical    0.288       10.8 a pair  whole unit
+M7       vertical    0.288       5.4 a pair   whole unit
 M8       horizontal  1.600       6.25 a pair  whole unit
 M9       vertical    1.600       6.25 a pair  whole unit, supply pins
 =======  ==========  ==========  ===========  ===========================
@@ -301,13 +301,18 @@ M9       vertical    1.600       6.25 a pair  whole unit, supply pins
 The top's cells get rails and M5 and M6 straps of their own in every channel.
 These stop short of the partitions: pdngen keeps straps off a partition's
 obstructions but not off the free M6 over a bank's RAM row, so M5 and M6 are
-blocked over every partition while the grid is built. Every horizontal
+blocked over every partition, and 0.216 um around it, while the grid is
+built. With the blockage at the full 1.08 um halo the M5 straps ended short
+of the outermost row of each channel, whose rail was then fed along M1 and
+M2 alone (22.5% of VSS drop in the third top run's sign-off). Every horizontal
 channel has at least 8.6 um of rows and so holds an M6 pair wherever the
 5.4 um pitch falls.
 
 M7 runs over the whole unit and lands on the partitions' M6 supply pins
-wherever it crosses one, the thinned straps over the RAM rows included. A
-channel of 11.7 um always holds one M7 strap of each net at a 10.8 um pitch.
+wherever it crosses one, the thinned straps over the RAM rows included. It
+runs at a 5.4 um pitch a pair: at 10.8 um the third top run's sign-off read
+3.08% of VDD drop at ``u_bank0``'s supply pins against the top's 2%. A
+channel of 11.7 um holds two M7 straps of each net.
 M7 is 0.288 um wide, not the 0.544 um that the deck also allows, because a
 wider strap leaves the router no M7 track in a 0.57 um cell under it. M8 and
 M9 carry the current from the bumps. pdngen's default via arrays break the

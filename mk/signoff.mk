@@ -9,7 +9,18 @@ signoff: signoff-verdicts own-checks scan-shift reset-x
 
 signoff-bishamon_bank: $(BUILD)/bishamon_bank/6_final.gds
 signoff-bishamon_frontend: $(BUILD)/bishamon_frontend/6_final.gds
-signoff-bishamon: $(BUILD)/bishamon/6_final.gds signoff-bishamon_bank signoff-bishamon_frontend
+signoff-bishamon: $(BUILD)/bishamon/6_final.gds signoff-bishamon_bank signoff-bishamon_frontend \
+  $(BUILD)/bishamon/power_sources.checked
+
+# BUMPS
+# The top's sign-off feeds its supplies at the modelled bumps, which
+# signoff/bishamon.power.toml lists. That file is a committed copy of what
+# flow/bishamon/bumps.tcl writes from the floorplan, and the top's run stops
+# here when the two differ.
+$(BUILD)/bishamon/power_sources.checked: $(BUILD)/bishamon/power_sources.toml signoff/bishamon.power.toml
+	@cmp -s $< signoff/bishamon.power.toml || { \
+	  echo "signoff/bishamon.power.toml differs from the bumps of the top's floorplan ($<)"; exit 1; }
+	@touch $@
 
 $(addprefix signoff-,$(LEVELS)):
 	@mkdir -p $(SIGNOFF_OUT)

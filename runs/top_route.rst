@@ -146,3 +146,123 @@ still prefers the north channel, so the band's capacity as the router sees
 it, not only the pins' height, keeps the buses off it. That is the first
 thing to settle before the top is routed again. The trial's code was not
 kept.
+
+Third run: stations moved, routed to GDS (top-route-3)
+------------------------------------------------------
+
+The global router's view of the band was probed first, on a small test
+block with one bank abstract between two rows of pins at the band's height
+(scratch script, not kept). With the bank's abstract as written (M5
+obstructed over the whole bank) 300 level nets put 166 on the band and the
+rest in the channel above; with the M5 obstruction cut back below the band,
+367 of 400 took it. The router halves M6 over a macro's M5 obstruction
+(its transition-layer rule), and the bank's own M5 wiring in its two logic
+channels reaches into the band's height, so the band carries about half of
+its tracks as the router sees it. On the top itself, 3 level nets alone
+took the band. In top-route-2's guides, however, M6 over the band's east
+end (x = 240 to 250 um) carried 112 to 214 horizontal guides of local
+wiring from the channel west of ``u_bank1``, where the front-end stations of
+all three far banks (about 760 flops) stood, while the middle of the band
+carried 5. The crossing nets were pushed off the band by that local wiring
+and climbed the channel instead.
+
+The front-end stations of banks 2 and 3 were moved to the east end of the
+north channel over ``u_bank0``, next to the inside corner, and bank 1's
+front-end station to the height of its ports (``flow/bishamon/stations.tcl``).
+The top was run from the floorplan in a build folder of its own
+(``make finish-bishamon``, 8 threads), on views written from the bank's
+route-6 and the front end's route-3 databases:
+
+::
+
+   timing: 3_place at SS, WNS 65.0 ps, TNS 0.0 ps, 0 setup violations
+   Total          4624401        628990           13.60%             2 /  2 / 46     (placement's estimate)
+   timing: 4_cts setup at SS, WNS 0.1 ps; hold at FF, WNS 10.0 ps
+   clock: SS top registers 594.3 ps, partitions' registers -8.6 to 2.8 ps from them
+   [INFO GRT-0303] Global routing runtime = 00:04:29
+   Total          4624003        658893           14.25%             0 /  0 /  0
+   crossing                       layers     tracks    free  derated  budget   nets   use %
+   over u_bank0 RAM row           M6            777     747      560     392     32    5.7%
+   south channel under u_bank0    M2/M4/M6      741     678      508     355    281   55.3%
+   north channel over u_bank0     M2/M4/M6      608     559      419     293    331   79.0%
+   over u_bank1                   M7           2092    1951     1463    1024     16    1.1%
+   over u_bank2                   M7           2092    1951     1463    1024     77    5.3%
+   timing: 5_1_grt_before_repair at SS, WNS -181.3 ps, TNS -2678.3 ps, 133 setup violations
+   timing: 5_1_grt at SS, WNS 0.3 ps; hold at FF, WNS 10.0 ps
+   flow: wrote 5_1_grt.odb after 17.8 min on 8 threads
+
+Global routing took 4.5 minutes (25 before) with no overflow. The north
+channel over ``u_bank0`` carries 331 nets, over its budget of 293 (79% of
+its derated tracks), and the band 32: the budgets of the floorplan are not
+met as planned, though nothing overflows. The detailed route took 39
+minutes and left 2 markers, M6 shorts between top wires and the front end's
+obstruction at its east edge (x = 105.33 to 105.41 um, y = 24.56 and
+109.04 um), on the track beside a front-end pin. After extraction:
+
+::
+
+   timing: 6_final setup at SS, WNS 17.5 ps; setup at FF, WNS 108.4 ps
+   timing: 6_final hold at FF, WNS -13.2 ps, TNS -154.8 ps (26 endpoints)
+
+The hold misses are the bank stations' last hop into ``u_bank1``'s request
+ports, +10.0 ps on the global routes and -13.2 ps on the extracted ones.
+
+A sign-off run on this layout (its own configuration naming the scratch
+build's files, not recorded) gave, besides the hold misses:
+
+* structure: 88 constant outputs, bits 63 to 42 of the four result words,
+  which the interface specification's Result word defines as 0. They are
+  now listed under [[allow]] in ``signoff/bishamon.toml``.
+* electrical: 77 pins over the 0.32 ns slew limit at SS, up to 0.497 ns at
+  bank 1's request stations, on the wires under ``u_bank0``, which the
+  repair on global routes had left inside its 10% margin.
+* routing: the 2 M6 shorts above.
+* gatesim: every test from the second of the three random starts stops on
+  the bank's credit assertion in ``u_bank2`` ("bank return credit above the
+  queue depth") at 2 ns, before reset has passed the top's reset stations.
+  At the top the bank runs as its RTL, and its reset input comes through the
+  top's pin register and two reset stations, which start random; the
+  assertion's "reset seen" gate is set by the first low of the bank's own
+  reset register, which a random start can give before the real reset
+  arrives. From the other two random starts and from all ones every test
+  passes. This is a weakness of the assertion's gate in the bank RTL; the fix
+  is an RTL change in the bank, which needs the bank rebuilt, and is listed.
+* ir: VDD 3.08% at ``u_bank0`` (184.0, 61.1 um) and VSS 22.5% at a buffer at
+  the east end of the channel between ``u_bank1`` and ``u_bank2`` (395.8,
+  148.0 um), against 2%. The second is a hole in the grid: the M5 straps
+  stopped about 0.5 um short of the partitions' 1.08 um keep-out, so the
+  rail of each channel's outermost row next to a partition had no via to M5
+  and was fed along its M1 and M2 only. The keep-out is now 0.216 um. The
+  first is the feed into the bank's M6 straps, which the top's M7 straps
+  reached every 10.8 um; M7 now runs at 5.4 um a pair.
+
+For the next run the repair on global routes uses a slew margin of 30% and
+a hold margin of 35 ps (``flow/bishamon/5_1_grt.tcl``).
+
+Front end after the ECO stage
+-----------------------------
+
+The front end was taken through the ECO, threshold, fill and finish stages
+that the flow now has (``make views-bishamon_frontend``). Its ECO repaired
+nets although the routed block met every limit, and the full re-route that
+follows moved its clock wires: sign-off then failed clocks on 2 register
+clock pins at 60.167 ps against 60 ps at TT. The ECO now runs only on a block
+that misses setup, hold, slew or capacitance after routing, and otherwise
+keeps the routed database (``eco: setup 11.4 ps, hold 6.9 ps, 0 slew and 0
+capacitance misses, nothing to repair``), so the front end's final layout is
+its route-3 routing again. The copy kept the routed database's date, which
+left the later stages looking up to date; the ECO stage now dates its copy.
+
+Trial: resizing the bank's slew violators after the re-route
+------------------------------------------------------------
+
+In a scratch checkout the threshold stage was extended to size up the two
+drivers that stay over the slew limit on route-6 (``wire5182`` BUFx2 to
+BUFx4, ``_27158_`` INVx1 to INVx2), legalize them with every other cell
+locked, and route only their nets again on top of the kept routes. The
+detailed router stopped at once on a pin of an untouched flop
+(``DRT-1231``, no access point for ``u_input_queue.entry_data[661]``'s
+scan enable). With that net's wires removed too, the second attempt routed
+the whole block again from its first iteration (12,180 violations at 10%,
+373,411 um of wire), so it was stopped. The code was not kept; the slew
+misses stay listed.

@@ -46,16 +46,25 @@ if {$overflow > $overflow_limit} {
 # Slew and setup are repaired on the routed lengths, the hold cells held as
 # after the tree, and then hold with scan_en free. Cells that move are
 # routed again incrementally.
+# Slew is repaired with a margin of 30% here: with the placement's 10%, the
+# third run's detailed routes put 77 pins over 0.32 ns at SS, up to 0.497 ns
+# on the bank 1 requests under u_bank0 (top routing record).
+set route_slew_margin 30
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
 unset_dont_use $delay_cells
 unset_dont_touch [get_cells [hold_cells]]
+# Hold is repaired here with a wider margin than after the tree: on the
+# third run, hold at FF was +10.0 ps on the global routes and -13.2 ps once
+# the detailed routes were extracted, on the bank stations' last hop into
+# u_bank1's ports (top routing record).
+set route_hold_margin 35
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
 detailed_placement

@@ -37,10 +37,15 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # pdngen keeps the core straps off obstructions but not off a partition's free
 # M6, such as the crossing band over the banks' RAM rows. M5 and M6 are blocked
 # over every partition while the grid is built, so that those straps stay in
-# the channels, and the blockages are removed again.
+# the channels, and the blockages are removed again. The blockage reaches
+# 0.216 um past the partition. At the full halo of 1.08 um, pdngen ended the
+# M5 straps about 0.5 um short of it, so the rail of a channel's outermost row
+# next to a partition had no via to M5 and was fed along its M1 and M2 alone:
+# sign-off read 22.5% of VSS drop at a buffer on such a rail at the channel's
+# east end (top routing record).
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
-set keep_off [expr {round($partition_halo * $um)}]
+set keep_off [expr {round(($partition_halo - 0.864) * $um)}]
 set keep_outs {}
 foreach {name master} $partitions {
   set box [[$block findInst $name] getBBox]

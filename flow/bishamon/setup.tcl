@@ -30,7 +30,7 @@ set rail_pitch 0.54
 set m5_pitch 5.4
 set m6_pitch 5.4
 set m7_width 0.288
-set m7_pitch 10.8
+set m7_pitch 5.4
 set mesh_width 1.6                ;# M8 and M9
 set mesh_pitch 6.25               ;# eight pairs to a bump pitch
 set bump_pitch 50.0

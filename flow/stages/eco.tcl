@@ -17,6 +17,20 @@ foreach corner {SS FF} {
 report_stage_timing 5_3_eco_before 10
 report_hold_timing 5_3_eco_before
 
+# NEED
+# The ECO repairs only a routed block that misses: setup at SS, hold, or a
+# slew or capacitance limit. A block that meets them all keeps its routes as
+# they are, since the full re-route below moves the clock wires too: on the
+# front end, which met every limit, it put two register clock pins 0.2 ps
+# over the 60 ps clock slew limit at TT.
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set eco_needed [expr {$setup_wns < 0 || $hold_wns < 0 || $slew_misses > 0 || $cap_misses > 0}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %s" \
+  $setup_wns $hold_wns $slew_misses $cap_misses [expr {$eco_needed ? "repairing" : "nothing to repair"}]]
+
 # REPAIR
 # Every placed cell is locked, so that only new and resized cells move in
 # legalization. The pins of each net are recorded before the repair, and a
@@ -49,16 +63,18 @@ foreach inst [$block getInsts] {
 # 0.32 ns at SS. The ECO repairs slew with a margin of 30%.
 set eco_setup_margin 10
 set eco_slew_margin 30
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
-unset_dont_use $delay_cells
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use $delay_cells
+if {$eco_needed} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
+  unset_dont_use $delay_cells
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $delay_cells
+}
 
 # A resized cell may overlap its neighbours, so it is free to move.
 # Buffer removal may have deleted some of the locked cells, so the block's
@@ -125,6 +141,9 @@ if {$changed > 0} {
   write_stage 5_3_eco
 } else {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  # The copy keeps the routed database's date, which would leave the stages
+  # after the ECO looking newer than it, so make would not run them again.
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
 }
 
 # TIMING AFTER THE ECO
