@@ -118,30 +118,32 @@ rest.
 Bank                Front-end station                     Bank station
 ==================  ====================================  ==========================
 ``u_bank0``         west of ``u_bank0``                   west of ``u_bank0``
-``u_bank1``         west of ``u_bank1``, level with its   west of ``u_bank1``
-                    ports
+``u_bank1``         west of ``u_bank0``, level with the   west of ``u_bank1``, level
+                    front end's pins for bank 1           with its ports
 ``u_bank2``         north channel over ``u_bank0``, at    inside corner
-                    its east end
+                    its west end
 ``u_bank3``         north channel over ``u_bank0``, at    strip west of ``u_bank2``
-                    its east end
+                    its west end
 ==================  ====================================  ==========================
 
 On a request and a return credit, station 0 is the front-end station. On a
 return and a request credit, station 0 is the bank station. The reset
-stations of a bank use the same two areas. The requests to ``u_bank1`` pass
-under ``u_bank0`` and meet both stations west of ``u_bank1``, level with its
-ports in its lower 36 um. Those to ``u_bank2`` and ``u_bank3`` cross
-``u_bank0`` on the band and in the north channel and meet their first station
-at the east end of the north channel, next to the inside corner, where they
-turn north. Each crossing segment is about 150 um of wire with no room for a
-repeater over the bank, driven by the front end's port register into a
-station flop, so it has the whole cycle.
+stations of a bank use the same two areas. The far banks' front-end stations
+stand near the front end, so that the hops into its ports, whose inputs need
+about 270 ps inside it, are short, and every hop past ``u_bank0`` runs from
+flop to flop with the whole cycle. That hop is about 150 um of wire: bank 1's
+passes under or over ``u_bank0``, and those of banks 2 and 3 run along the
+north channel or the band to the inside corner, where they turn north.
 
 Until the top's third routing run, the front-end stations of all three far
 banks stood west of ``u_bank1``. That channel then held about 760 flops, the
 global router spread their local wiring over the band at ``u_bank0``'s east
 end, and the band carried 5 of the crossing nets while 55 edges of overflow
-remained beside the channel (top routing record).
+remained beside the channel. In the third and fourth runs bank 1's stood west
+of ``u_bank1`` and those of banks 2 and 3 at the east end of the north
+channel: the global route had no overflow, but bank 1's return into the front
+end, a hop of about 150 um, missed setup by 75 ps after the repair on global
+routes in the fourth run (top routing record).
 
 The output lanes take their first station in the south channel under the foot
 of the short leg and the second at the inside corner. That splits the route

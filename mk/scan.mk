@@ -1,10 +1,10 @@
 SCAN_SHIFT_DIR := $(BUILD)/scan_shift
 SCAN_SHIFT_PARTITIONS := bishamon_bank bishamon_frontend
 
-# Partitions are flushed at each of these stages, and the top at its own stage
+# Partitions are flushed at each of these stages, and the top at its final stage
 # with the partitions' netlists of the last one.
 SCAN_SHIFT_STAGES ?= 4_cts 6_final
-SCAN_SHIFT_TOP_STAGE ?= 3_place
+SCAN_SHIFT_TOP_STAGE ?= 6_final
 SCAN_SHIFT_PARTITION_STAGE ?= $(lastword $(SCAN_SHIFT_STAGES))
 
 # SHIFT SIMULATION

@@ -236,3 +236,14 @@ sign-off run (``--record``) ended OPEN on the same two items with 7 pins at
 SS up to 0.362 ns (4 at TT up to 0.325 ns) and the same VSS drop. The rest
 (an INVx1 on 28 fF of wire among them) needs a larger driver or a buffer,
 that is a route change.
+
+Route-6 rebuilt after the ECO stage's change
+--------------------------------------------
+
+The ECO stage now repairs only a routed block that misses setup, hold, slew
+or capacitance. The bank's route-6 database misses setup and slew before the
+ECO (``eco: setup -50.5 ps, hold 4.6 ps, 8 slew and 0 capacitance misses,
+repairing``), so its path is unchanged. It was run again in the main build
+folder from the ECO onward at the same 8 threads (``make
+views-bishamon_bank``): the final netlist, DEF, abstract and the three timing
+views came out byte for byte as before, and the SPEF apart from its date line.

@@ -208,3 +208,23 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers; drc, lvs, routing pass
      - 56.1%, SLVT 3.1%, 267,350 um
      - bank_routing.rst
+   * - 2026-12-25 top-route-3
+     - bishamon
+     - GDS; sign-off run on a scratch configuration, not recorded (hold, slew, 2 M6 shorts, gatesim from one random start, ir)
+     - +17.5 after extraction (flow)
+     - 0
+     - -13.2 after extraction (26 endpoints)
+     - 0 (4.5 min)
+     - 2 router markers (M6 shorts at the front end's edge)
+     - 14.9% of rows; stations moved
+     - top_route.rst
+   * - 2026-12-25 fe-eco-skip
+     - bishamon_frontend
+     - ECO stage keeps the route-3 routing; GDS; sign-off PASS (recorded)
+     - +11.4 (flow), sign-off PASS
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 60.4%, SLVT 2.5%
+     - top_route.rst

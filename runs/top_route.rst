@@ -266,3 +266,38 @@ scan enable). With that net's wires removed too, the second attempt routed
 the whole block again from its first iteration (12,180 violations at 10%,
 373,411 um of wire), so it was stopped. The code was not kept; the slew
 misses stay listed.
+
+Fourth run: margins and grid changes (stopped)
+----------------------------------------------
+
+The top was run again from its floorplan (``make finish-bishamon``, 8
+threads) with the changes above: the M5 straps' keep-out at 0.216 um, M7 at
+5.4 um a pair, and the repair on global routes at a 30% slew margin and a
+35 ps hold margin, on the partition flow's own views (the front end after
+its ECO stage kept route-3's routing, the bank route-6). Placement and the
+tree came out as in the third run (+65.1 ps at placement, +0.2 ps and hold
++10.0 ps after the tree), and the global route again had no overflow. The
+crossing report after placement:
+
+::
+
+   over u_bank0 RAM row           M6            777     747      560     392     38    6.8%
+   south channel under u_bank0    M2/M4/M6      741     678      508     355    280   55.1%
+   north channel over u_bank0     M2/M4/M6      608     559      419     293    319   76.1%
+   over u_bank1                   M7           2092    1816     1362     953     13    1.0%
+   over u_bank2                   M7           2092    1816     1362     953    110    8.1%
+
+The denser M7 straps take 276 of the 2,092 M7 tracks over a short-leg bank
+(141 before).
+
+The repair inside the router's incremental mode legalized the design after
+every few buffers and had added 106 cells in 17 minutes, so it was stopped.
+The repair now works on the global routes' parasitics, legalizes once and
+routes the whole top globally again. Run that way, slew repair inserted 521
+buffers on 311 nets, but setup repair ended at -75.5 ps on bank 1's return
+into the front end's ``ret_data`` ports: bank 1's front-end station stood
+west of ``u_bank1``, about 150 um of wire from the front end, whose return
+inputs need about 270 ps inside it. Hold repair at 35 ps found 3,477
+endpoints below its margin. The run was stopped there. The front-end
+stations of all far banks now stand near the front end (floorplan note,
+Stations), and the hold margin is 25 ps.

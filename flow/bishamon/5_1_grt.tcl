@@ -20,10 +20,10 @@ set_top_routing_layers
 # Overflow is judged here rather than by the router, so that the routes, the
 # congestion report and the crossing report are kept on a miss.
 #
-# No overflow is allowed. Allowed through, the repair below re-routes each
-# new repeater's net with the maze router over the congested region, and with
-# 55 edges of overflow it did not finish its first pass in 55 minutes (top
-# routing record).
+# No overflow is allowed, before the repair or after it. With 55 edges of
+# overflow, an earlier repair in the router's incremental mode ran the maze
+# router over the congested region for each new repeater and did not finish
+# its first pass in 55 minutes (top routing record).
 set overflow_limit 0
 set guides $build_dir/5_1_grt.guides
 pin_access
@@ -43,14 +43,19 @@ if {$overflow > $overflow_limit} {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Slew and setup are repaired on the routed lengths, the hold cells held as
-# after the tree, and then hold with scan_en free. Cells that move are
-# routed again incrementally.
-# Slew is repaired with a margin of 30% here: with the placement's 10%, the
-# third run's detailed routes put 77 pins over 0.32 ns at SS, up to 0.497 ns
-# on the bank 1 requests under u_bank0 (top routing record).
+# Slew and setup are repaired on the parasitics of the global routes, the
+# hold cells held as after the tree, and then hold with scan_en free. Nets
+# that the repair adds or changes take the placement's estimate. The cells
+# are then legalized and the whole top is routed globally again, which takes
+# about 5 minutes. Inside the router's incremental mode the repair routed
+# each new buffer's net again and legalized after every few buffers: with
+# the margins below it had added 106 cells in 17 minutes of the fourth run,
+# which was stopped (top routing record).
+#
+# Slew is repaired with a margin of 30%: with the placement's 10%, the third
+# run's detailed routes put 77 pins over 0.32 ns at SS, up to 0.497 ns on the
+# bank 1 requests under u_bank0.
 set route_slew_margin 30
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -58,21 +63,23 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
 unset_dont_use $delay_cells
 unset_dont_touch [get_cells [hold_cells]]
-# Hold is repaired here with a wider margin than after the tree: on the
-# third run, hold at FF was +10.0 ps on the global routes and -13.2 ps once
-# the detailed routes were extracted, on the bank stations' last hop into
-# u_bank1's ports (top routing record).
-set route_hold_margin 35
+# Hold is repaired with a wider margin than after the tree: on the third run,
+# hold at FF was +10.0 ps on the global routes and -13.2 ps once the detailed
+# routes were extracted, on the bank stations' last hop into u_bank1's ports.
+set route_hold_margin 25
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
 detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -verbose -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
-set overflow [route_overflow [utl::teeStringEnd]]
 global_connect
 set_dont_touch [get_cells [hold_cells]]
+utl::teeStringBegin
+global_route -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
+  -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
+set overflow [route_overflow [utl::teeStringEnd]]
+report_crossings $guides 5_1_grt
+check_guide_layers $guides $max_routing_layer
 
 check_legal
 estimate_parasitics -global_routing

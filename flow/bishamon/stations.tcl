@@ -1,21 +1,26 @@
 # STATION PLAN
 # Per bank, the area of the front-end station and of the bank station. A
 # station starts in its area nearest the pins that it serves, or with ":east"
-# at the area's east end, or with ":bank" nearest the bank's pins. Requests to
-# bank 1 pass under bank 0 in the south channel and meet both stations west
-# of bank 1, level with its ports. Those to banks 2 and 3 cross bank 0 on the
-# band and in the north channel and meet their first station in the north
-# channel over bank 0 at its east end, next to the inside corner; they take
-# their second one at the inside corner and in the strip beside bank 2. With
-# all three far banks' first stations west of bank 1, that channel held about
-# 760 flops, and the global router spread their local wiring over the band at
-# bank 0's east end, which then carried 5 of the crossing nets (top routing
-# record).
+# at the area's east end, or with ":bank" nearest the bank's pins. The
+# front-end stations of the far banks stand near the front end, so that the
+# hops into the front end's ports, whose inputs need about 270 ps inside it,
+# are short, and every long hop past u_bank0 runs from flop to flop. Bank 1's
+# stands west of u_bank0 level with the front end's pins for bank 1, and its
+# bank station west of u_bank1 level with the bank's ports. Those of banks 2
+# and 3 stand at the west end of the north channel over u_bank0, and their
+# bank stations at the inside corner and in the strip beside bank 2.
+#
+# With the front-end stations of all three far banks west of u_bank1, that
+# channel held about 760 flops, and the global router spread their local
+# wiring over the band at u_bank0's east end, which then carried 5 of the
+# crossing nets (top routing record). With bank 1's west of u_bank1 and those
+# of banks 2 and 3 at the east end of the north channel, bank 1's return into
+# the front end missed setup by 75 ps after the repair on global routes.
 set station_plan {
   0 {west_of_bank0 west_of_bank0}
-  1 {west_of_bank1:bank west_of_bank1}
-  2 {over_bank0:east corner}
-  3 {over_bank0:east west_of_bank2}
+  1 {west_of_bank0 west_of_bank1}
+  2 {over_bank0 corner}
+  3 {over_bank0 west_of_bank2}
 }
 
 proc pins_of {inst pattern} {
