@@ -15,6 +15,7 @@ OWN_VIEWS_DIR ?=
 OWN_PARTITIONS := bishamon_bank bishamon_frontend
 # The run whose databases were read, named in doc/bus_plan.rst.
 OWN_RUN ?=
+export OWN_RUN
 
 ifeq ($(OWN_SOURCE),placed)
 OWN_STAGE := 3_place
@@ -79,7 +80,7 @@ flat-timing: own-flat-sessions
 # BUS PLAN
 bus-plan: own-flat-sessions
 	python3 scripts/bus_plan.py $(OWN_OUT)/bus_segments.tsv $(OWN_OUT)/flat_timing $(OWN_OUT)/bus_plan.rpt \
-	  --document doc/bus_plan.rst $(if $(OWN_RUN),--run '$(OWN_RUN)')
+	  --document doc/bus_plan.rst $${OWN_RUN:+--run "$$OWN_RUN"}
 
 # LEVEL TARGETS
 # The partitions' starting utilization is the floorplan target check's own
@@ -103,7 +104,7 @@ own-checks: own-flat-sessions own-level-figures
 	  > $(OWN_OUT)/logs/flat_timing.out || status=1; \
 	tail -n 1 $(OWN_OUT)/logs/flat_timing.out; \
 	python3 scripts/bus_plan.py $(OWN_OUT)/bus_segments.tsv $(OWN_OUT)/flat_timing $(OWN_OUT)/bus_plan.rpt \
-	  --document doc/bus_plan.rst $(if $(OWN_RUN),--run '$(OWN_RUN)') > $(OWN_OUT)/logs/bus_plan.out || status=1; \
+	  --document doc/bus_plan.rst $${OWN_RUN:+--run "$$OWN_RUN"} > $(OWN_OUT)/logs/bus_plan.out || status=1; \
 	tail -n 1 $(OWN_OUT)/logs/bus_plan.out; \
 	$(FLAT_ENV) python3 scripts/own_checks.py $(OWN_OUT) --source $(OWN_SOURCE) || status=1; \
 	exit $$status

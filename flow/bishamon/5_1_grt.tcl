@@ -63,10 +63,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
 unset_dont_use $delay_cells
 unset_dont_touch [get_cells [hold_cells]]
-# Hold is repaired with a wider margin than after the tree: on the third run,
-# hold at FF was +10.0 ps on the global routes and -13.2 ps once the detailed
-# routes were extracted, on the bank stations' last hop into u_bank1's ports.
-set route_hold_margin 25
+# Hold is repaired with the margin of the tree, although it is not enough:
+# on the third run, hold at FF was +10.0 ps on the global routes and -13.2 ps
+# once the detailed routes were extracted, on the bank stations' last hop into
+# u_bank1's ports. With margins of 35 ps and 25 ps, 3,477 and 2,492 endpoints
+# fell below the margin, and the repair had not finished its first iteration
+# after 25 minutes (fourth and fifth runs, top routing record).
+set route_hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
