@@ -1,0 +1,86 @@
+Top-level sign-off
+==================
+
+First full ``signoff run signoff/bishamon.toml --record`` at the top, on
+2026-12-26, on the layout of run top-route-3 (copied into the main build
+folder) with the partitions' final files: the bank's route-6 layout and the
+front end's route-3 routing. The pending rows for the top were written while
+the run was going, so it ended FAIL; a run of the routing and ir checks
+alone afterwards read them and ended OPEN on both
+(``--only routing,ir``). Every failing item below has a row in
+signoff/pending with its figure, the drc one as a tool row.
+
+The items, with the tool's own lines shortened to 220 characters:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  bench        15 of 15 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 95 s
+   PASS  rtl          6 of 6 items passed, 247 s
+   PASS  parasitics   3 of 3 items passed, 252 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   FAIL  electrical   7 of 13 items passed, 270 s
+           fail slew/func/SS: 77 pins over; worst req_data_station0[115]$_DFF_P_/D 0.4974 ns (at most 0.32), _08413_/Y 0.4443 ns (at most 0.32)
+           fail slew/func/TT: 15 pins over; worst req_data_station0[115]$_DFF_P_/D 0.4568 ns (at most 0.32), req_data_station0[171]$_DFF_P_/D 0.3922 ns (at most 0.32)
+           fail slew/func/FF: 11 pins over; worst req_data_station0[115]$_DFF_P_/D 0.4352 ns (at most 0.32), req_data_station0[171]$_DFF_P_/D 0.3682 ns (at most 0.32)
+           fail slew/shift/SS: 77 pins over; worst req_data_station0[115]$_DFF_P_/D 0.4974 ns (at most 0.32), _08413_/Y 0.4443 ns (at most 0.32)
+           fail slew/shift/TT: 15 pins over; worst req_data_station0[115]$_DFF_P_/D 0.4568 ns (at most 0.32), req_data_station0[171]$_DFF_P_/D 0.3922 ns (at most 0.32)
+           fail slew/shift/FF: 11 pins over; worst req_data_station0[115]$_DFF_P_/D 0.4352 ns (at most 0.32), req_data_station0[171]$_DFF_P_/D 0.3682 ns (at most 0.32)
+   PASS  coverage     3 of 3 items passed, 272 s
+   FAIL  slack        28 of 30 items passed, 273 s
+           fail hold/func/FF: -0.010817 ns (at least 0), bank_req_data[161]$_DFF_P_/QN to u_bank1/req_data[47]; 20 of 8845 endpoints miss, by 0.1094 ns in all
+           fail hold/shift/FF: -0.010817 ns (at least 0), bank_req_data[161]$_DFF_P_/QN to u_bank1/req_data[47]; 20 of 8845 endpoints miss, by 0.1094 ns in all
+   PASS  placement    4 of 4 items passed, 273 s
+   PASS  crossings    2 of 2 items passed, 273 s
+   PASS  corners      11 of 11 items passed, 284 s
+   PASS  exceptions   3 of 3 items passed, 418 s
+   PASS  constrained  19 of 19 items passed, 418 s
+   PASS  clocks       10 of 10 items passed, 418 s
+   PASS  power        3 of 3 items passed, 432 s
+   PASS  sdc          20 of 20 items passed, 432 s
+   PASS  macros       11 of 11 items passed, 444 s
+   FAIL  gatesim      12 of 24 items passed, 445 s
+           fail final/test=workload,seed=1: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon
+           fail final/test=random,seed=2: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/b
+           fail final/test=latency,seed=3: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/
+           fail final/test=insert_interval,seed=4: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/b
+           fail final/test=mixed,seed=5: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/bu
+           fail final/test=mixed,seed=6: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/bu
+           fail final/test=clear_race,seed=7: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bisham
+           fail final/test=reorder_full,seed=8: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bish
+           fail final/test=reset,seed=9: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/bu
+           fail final/test=reset,seed=10: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/b
+           fail final/test=versions,seed=11: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamo
+           fail final/test=stall,seed=12: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank2.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/b
+   FAIL  routing      5 of 6 items passed, 453 s
+           fail rules/Short/M6: 2 in /var/cache/bishamon/build/signoff/bishamon/routing/violations.txt: inst:u_frontend and net7125 at 105.370 109.040 um, inst:u_frontend and net8975 at 105.147 24.560 um
+   FAIL  ir           0 of 2 items passed, 524 s
+           fail drop/VDD: 3.0821 % (at most 2), 21.6 mV at u_bank0 (184.005, 61.122)
+           fail drop/VSS: 22.498 % (at most 2), 157 mV at wire10733 (395.82, 147.96)
+   PASS  lvs          7 of 7 items passed, 774 s
+   PASS  mutants      2 of 2 items passed, 1120 s
+   FAIL  drc          3 of 4 items passed, 2356 s
+           fail rule/M4.W.3: 16089 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (265.25, 407.76) in bishamon, (265.46, 407.76) in bishamon, (266.33, 407.76) in bishamon and 16086 more; 
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail bishamon_bank: build/signoff/bishamon_bank/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL bishamon (not signed off): 22 passed; failed: gatesim, routing, ir, drc, slack, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+What each miss comes from is in the top routing record (third run) and in
+the pending rows: hold at FF on the bank stations' last hop into
+``u_bank1``, slew on bank 1's requests under ``u_bank0``, the two M6 shorts
+at the front end's east edge, the bank RTL assertion's reset gate in gate
+simulation from one random start, the two grid faults behind the IR drop,
+and the M4.W.3 markers at the partitions' RAM and register-file pins. levels
+is open because the bank's own run is OPEN. The run took about 40 minutes
+on 6 cores; drc, which covered 352 of the die's 1,760 windows, ended last,
+39 minutes in.
