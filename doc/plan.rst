@@ -370,3 +370,17 @@ its runs (``signoff run --only gatesim``).
 
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, and is listed in this section with that reason and its commit.
+
+Changes called for since the freeze, not yet made:
+
+* The bank's protocol assertions need a stronger reset gate. In the top's
+  gate simulation (sign-off of run top-route-3) every test from one of the
+  three random starts stops at 2 ns on the result queue's credit assertion
+  in ``u_bank2``: at the top the bank's reset input comes through the top's
+  pin register and two reset stations, which start random, so the bank's
+  reset register can read low once and then high before the real reset
+  arrives, and "reset seen" is set on that. The gate should wait for the
+  reset input to have been low for as many edges as the reset pipeline is
+  long. An assertion change altered the bank's synthesized netlist last time
+  (24,965 to 24,994 cells), so this one waits for the bank's next rebuild
+  from synthesis.

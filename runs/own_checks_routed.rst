@@ -1,14 +1,93 @@
 Own checks on routed data
 =========================
 
+Run top-route-5
+---------------
+
+``make own-checks OWN_SOURCE=flow OWN_RUN=...`` on 2026-12-26, on the final
+layouts of run top-route-5 (the top's fifth run, in a build folder of its own
+and then copied into the main one) with the bank's route-6 and the front
+end's route-3 layouts: the flow's final netlists and extracted SPEF of every
+level, clocks propagated. The bus-plan table from this run is
+doc/bus_plan.rst.
+
+Verdicts:
+
+::
+
+   FLAT TIMING PASS
+   BUS PLAN PASS
+   PASS utilization_bishamon_bank: starting utilization 50.7%, target 52% +- 2, 56.1% now (6_final)
+   PASS utilization_bishamon_frontend: starting utilization 55.0%, target 55% +- 2, 60.4% now (6_final)
+   NOTE utilization_bishamon: 15.9% of the rows (6_final); the specification states no target for the top
+   PASS channel u_bank0 to u_bank1: 11.718 um, limit 12.0 um
+   PASS channel u_bank1 to u_bank2: 10.800 um, limit 12.0 um
+   PASS channel u_bank2 to u_bank3: 10.800 um, limit 12.0 um
+   PASS channel u_frontend to u_bank0: 11.664 um, limit 12.0 um
+   NOTE slvt_bishamon: 183 of 15253 cells (1.2%), 0.9% of the area, placed once
+   NOTE slvt_bishamon_bank: 843 of 27322 cells (3.1%), 2.1% of the area, placed 4 times
+   NOTE slvt_bishamon_frontend: 820 of 32563 cells (2.5%), 1.4% of the area, placed once
+   PASS slvt: 4375 of 157104 cells of the unit (2.8%, limit 25%), 1.8% of the standard-cell area
+   NOTE clock_slew: no SDC in constraints limits the slew on clock paths (set_max_transition -clock_path), so nothing is measured
+   OWN CHECKS PASS
+
+Flat timing summary (``scripts/flat_timing.py``):
+
+::
+
+   Flat timing from the flow's final netlists and extracted parasitics, clocks propagated
+
+   Flat: 157129 cells, every partition instance with its own parasitics. Mean clock arrival +624.5 ps at SS, +392.3 ps at FF.
+
+   ===============================================  ======  ========================
+   Figure                                           Flat    Top with partition views
+   ===============================================  ======  ========================
+   Setup WNS at SS (ps)                             +1.5    +22.7
+   Setup TNS at SS (ps)                             +0.0    +0.0
+   Setup endpoints failing at SS                    0       0
+   Hold WNS at FF (ps)                              +4.3    +2.4
+   Hold TNS at FF (ps)                              +0.0    +0.0
+   Hold endpoints failing at FF                     0       0
+   Worst setup at the top's own endpoints, SS (ps)  +1.5    +22.7
+   Worst hold at the top's own endpoints, FF (ps)   +5.2    +2.4
+   Setup WNS at FF (ps)                             +108.5  +108.5
+   Hold WNS at SS (ps)                              +16.5   +17.7
+   ===============================================  ======  ========================
+
+The worst flat setup path starts at ``res_ready[0]`` into the output stage
+(+1.5 ps), and the worst flat hold path is a bank station's last hop into
+``u_bank0`` (+4.3 ps). Every segment of the request, return and output buses
+has positive slack at both corners, the hops into the partitions included.
+
+Scan shift through the assembled top, top-route-5
+-------------------------------------------------
+
+``make scan-shift-bishamon`` on top-route-5's final database with the
+partitions' final ones:
+
+::
+
+   chain 0: 5583 flops, 5 partitions, inverted, scan_out 295/295 bits, flops 178656/178656 samples: PASS
+   chain 1: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 2: 5588 flops, 5 partitions, true, scan_out 290/290 bits, flops 178816/178816 samples: PASS
+   chain 3: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 4: 5584 flops, 5 partitions, true, scan_out 294/294 bits, flops 178688/178688 samples: PASS
+   chain 5: 5588 flops, 5 partitions, true, scan_out 290/290 bits, flops 178816/178816 samples: PASS
+   chain 6: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 7: 5589 flops, 5 partitions, inverted, scan_out 289/289 bits, flops 178848/178848 samples: PASS
+   SCAN_SHIFT PASS bishamon: 8 of 8 chains, 44687 flops, 5877 cycles at 10 ns
+
+Run top-route-3
+---------------
+
 ``make own-checks OWN_SOURCE=flow`` on 2026-12-26, on the final layouts of
 run top-route-3 (the top's third run, in a build folder of its own and then
 copied into the main one) with the bank's route-6 and the front end's
 route-3 layouts: the flow's final netlists and extracted SPEF of every
-level, clocks propagated. The bus-plan table from this run is
-doc/bus_plan.rst (written with ``scripts/bus_plan.py --run`` after the make
-target had stopped on the run name's quote mark, which mk/own.mk now passes
-through the environment; the figures are the same sessions').
+level, clocks propagated. Its bus-plan table was written with
+``scripts/bus_plan.py --run`` after the make target had stopped on the run
+name's quote mark, which mk/own.mk now passes through the environment, and
+has since been replaced by top-route-5's.
 
 Verdicts:
 
@@ -68,11 +147,11 @@ Flat timing is worse than the top timed with the partitions' views by up to
 its own clock tree as characterised, and flat timing sees the real clock
 arrival at each register.
 
-Scan shift through the assembled top
-------------------------------------
+Scan shift through the assembled top, top-route-3
+-------------------------------------------------
 
-``make scan-shift-bishamon`` on the same layouts (the top's final database
-with the partitions' final ones):
+``make scan-shift-bishamon`` on top-route-3's layouts (the top's final
+database with the partitions' final ones):
 
 ::
 

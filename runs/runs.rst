@@ -228,3 +228,23 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0
      - 60.4%, SLVT 2.5%
      - top_route.rst
+   * - 2026-12-26 top-route-4
+     - bishamon
+     - global-route repair stopped (incremental repair too slow; then setup -75.5 ps and hold repair at 35 ps unfinished)
+     - -75.5 after setup repair (estimate)
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - top_route.rst
+   * - 2026-12-26 top-route-5
+     - bishamon
+     - GDS; sign-off (recorded, see top_signoff.rst); flat timing and bus plan pass
+     - +10.1 (flow), +22.7 with views and +1.5 flat (own checks)
+     - 0
+     - +7.2 (flow), +4.3 flat
+     - 0
+     - 0 router markers
+     - 15.9% of rows
+     - top_route.rst, own_checks_routed.rst

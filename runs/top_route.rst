@@ -301,3 +301,44 @@ inputs need about 270 ps inside it. Hold repair at 35 ps found 3,477
 endpoints below its margin. The run was stopped there. The front-end
 stations of all far banks now stand near the front end (floorplan note,
 Stations), and the hold margin is 25 ps.
+
+Fifth run: stations next to the front end, routed clean (top-route-5)
+---------------------------------------------------------------------
+
+The front-end stations of all far banks next to the front end (floorplan
+note, Stations), the repair on global routes at a 30% slew margin and the
+tree's 10 ps hold margin, then a full global route again; the M5 keep-out at
+0.216 um and M7 at 5.4 um as in the fourth run. Its own build folder
+(``make finish-bishamon bumps-bishamon``, 8 threads), on the partition
+flow's views of the bank's route-6 and the front end's route-3 routing. The
+hold repair ran first at 25 ps and was stopped after 25 minutes without
+finishing its first iteration (2,492 endpoints under the margin); the stage
+was run again at 10 ps.
+
+::
+
+   timing: 3_place at SS, WNS 64.9 ps, TNS 0.0 ps, 0 setup violations
+   timing: 4_cts setup at SS, WNS 2.0 ps; hold at FF, WNS 10.0 ps
+   clock: SS top registers 584.7 ps, partitions' registers 2.3 to 13.1 ps from them
+   Total          4509603        661241           14.66%             0 /  0 /  0     (global route, 7.0 min)
+   timing: 5_1_grt_before_repair at SS, WNS -113.6 ps, TNS -5032.8 ps, 173 setup violations
+   [INFO RSZ-0038] Inserted 636 buffers in 367 nets.
+   [INFO RSZ-0032] Inserted 98 hold buffers.
+   Total          4509602        665177           14.75%             0 /  0 /  0     (after repair, 3.0 min)
+   timing: 5_1_grt at SS, WNS -1.8 ps; hold at FF, WNS 1.8 ps
+   crossing                       layers     tracks    free  derated  budget   nets   use %
+   over u_bank0 RAM row           M6            777     747      560     392     16    2.9%
+   south channel under u_bank0    M2/M4/M6      741     678      508     355    287   56.5%
+   north channel over u_bank0     M2/M4/M6      608     559      419     293    355   84.7%
+   over u_bank1                   M7           2092    1816     1362     953     14    1.0%
+   over u_bank2                   M7           2092    1816     1362     953     63    4.6%
+   route: 0 violations left by the detailed router
+   flow: wrote 5_route.odb after 34.1 min on 8 threads
+   timing: 6_final setup at SS, WNS 10.1 ps; setup at FF, WNS 108.5 ps
+   timing: 6_final hold at FF, WNS 7.2 ps; hold at SS, WNS 19.0 ps
+   utilization 15.9% of the rows
+
+The detailed router left no marker (2 in the third run), and hold at FF is
+met after extraction (+7.2 ps, against -13.2 ps), with the partitions timed
+by their views. The north channel over ``u_bank0`` carries 355 nets against
+its budget of 293, the band 16.
