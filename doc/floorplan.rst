@@ -222,32 +222,35 @@ RAM row, where the nets between its two pin channels cross the middle pair
 (the bank routing record gives the reason). The bank's thinned straps (one
 pair in every 16.2 um) take 33 of the band's 776 M6 tracks. The channels are
 counted on M2, M4 and M6, less the top's rails and straps. Over the short-leg
-banks the top's M7 straps (0.288 um every 10.8 um a pair) take 141 of 2,092
-tracks.
+banks the top's M7 straps (0.288 um every 5.4 um a pair) take 276 of 2,092
+tracks (the figures below are from the crossing report of top-route-5).
 
 ================================  =========  =======  ========  ======
 Crossing                          Layers     Free     Derated   Budget
 ================================  =========  =======  ========  ======
-band over ``u_bank0``             M6         743      557       390
+band over ``u_bank0``             M6         747      560       392
 north channel over ``u_bank0``    M2 M4 M6   559      419       293
 south channel under ``u_bank0``   M2 M4 M6   678      508       355
-over ``u_bank1``                  M7         1,951    1,463     1,024
-over ``u_bank2``                  M7         1,951    1,463     1,024
+over ``u_bank1``                  M7         1,816    1,362     953
+over ``u_bank2``                  M7         1,816    1,362     953
 ================================  =========  =======  ========  ======
 
 The 512 wires past ``u_bank0`` take 52% of the band and the north channel
 together, the output bus 35% of the south channel, and the short leg at most
-24% of M7. The front end's far-bank pins still span the whole RAM row height
-(36.7 to 122 um), so the lower third of those wires must rise in the channel
-west of ``u_bank0`` to reach the band; the pins move into the band with the
-front end's next floorplan.
+26% of M7. The front end's far-bank pins span the RAM row's height below the
+band as well (36.7 to 122 um in the front end), so part of those wires must
+rise in the channel west of ``u_bank0`` to reach the band.
 
-Measured on the routed partitions' views (top routing record, top-route-2),
-the band does not serve as planned: placement's estimate put 36 nets on it
-and the global router 5, while the north channel took 342 against its budget
-of 293 and 55 edges of overflow remained beside the channel between
-``u_bank0`` and ``u_bank1``. The budgets above are therefore not met by the
-router, and the band's use is open.
+Measured on the routed partitions' views, the band does not serve as
+planned. In top-route-2 the global router put 5 nets on it, the north
+channel took 342 against its budget of 293, and 55 edges of overflow
+remained beside the channel between ``u_bank0`` and ``u_bank1``. With the
+stations moved (Stations), top-route-5 routes with no overflow, but the
+band carries 16 nets and the north channel 355, 85% of its derated tracks
+against the 70% budget; the south channel carries 287. The router halves M6
+over the bank's M5 obstruction, and so prefers the channel (top routing
+record, third run). The budgets are therefore not met by the router, and the
+miss is listed.
 
 The requests and returns of banks 2 and 3 turn north in the channel west of
 ``u_bank1``, which continues as the strip beside the short-leg banks. Its

@@ -1,6 +1,82 @@
 Top-level sign-off
 ==================
 
+Run top-route-5
+---------------
+
+``signoff run signoff/bishamon.toml -j 8 --record`` on 2026-12-26, on the
+layout of run top-route-5 (copied into the main build folder) with the
+partitions' final files: the bank's route-6 layout and the front end's
+route-3 routing. Verdict: SIGNOFF OPEN. Setup at SS +21.9 ps and hold at FF
++2.9 ps with the partitions timed by their views; routing, LVS, equivalence,
+gate simulation from every start and structure pass. Open, each with its row
+in signoff/pending: slew on 22 pins, clock-pin slew at TT on 8 pins of the
+output stage (60.9 ps against 60 ps), the static drop (VDD 2.31%, VSS 2.11%
+against the top's 2%), the M4.W.3 markers at the partitions' RAM and
+register-file pins (a tool row), and levels, because the bank's own run is
+OPEN. A first run of this layout was stopped after its early checks, since
+three pending rows of top-route-3 no longer had anything under them (hold,
+gate simulation, routing), which the tool fails; the rows were removed or
+brought to this run's figures and the run was made again.
+
+The items, with the tool's own lines shortened to 220 characters:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  equiv        6 of 6 items passed, 67 s
+   PASS  placement    4 of 4 items passed, 71 s
+   PASS  rtl          6 of 6 items passed, 77 s
+   PASS  crossings    2 of 2 items passed, 93 s
+   PASS  coverage     3 of 3 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 106 s
+   PASS  parasitics   3 of 3 items passed, 106 s
+   OPEN  electrical   7 of 13 items passed, 107 s
+           fail slew/func/SS: 22 pins over; worst place8500/A 0.6155 ns (at most 0.32), _08079_/A 0.5047 ns (at most 0.32) [open: top-route-5: 22 pins at SS up to 0.616 ns against 0.32 ns (place8500/A), 8 at TT, 7 at FF, af
+           fail slew/func/TT: 8 pins over; worst place8500/A 0.5669 ns (at most 0.32), _08079_/A 0.4751 ns (at most 0.32) [open: top-route-5: 22 pins at SS up to 0.616 ns against 0.32 ns (place8500/A), 8 at TT, 7 at FF, aft
+           fail slew/func/FF: 7 pins over; worst place8500/A 0.5422 ns (at most 0.32), _08079_/A 0.4599 ns (at most 0.32) [open: top-route-5: 22 pins at SS up to 0.616 ns against 0.32 ns (place8500/A), 8 at TT, 7 at FF, aft
+           fail slew/shift/SS: 22 pins over; worst place8500/A 0.6155 ns (at most 0.32), _08079_/A 0.5047 ns (at most 0.32) [open: top-route-5: 22 pins at SS up to 0.616 ns against 0.32 ns (place8500/A), 8 at TT, 7 at FF, a
+           fail slew/shift/TT: 8 pins over; worst place8500/A 0.5669 ns (at most 0.32), _08079_/A 0.4751 ns (at most 0.32) [open: top-route-5: 22 pins at SS up to 0.616 ns against 0.32 ns (place8500/A), 8 at TT, 7 at FF, af
+           fail slew/shift/FF: 7 pins over; worst place8500/A 0.5422 ns (at most 0.32), _08079_/A 0.4599 ns (at most 0.32) [open: top-route-5: 22 pins at SS up to 0.616 ns against 0.32 ns (place8500/A), 8 at TT, 7 at FF, af
+   PASS  slack        30 of 30 items passed, 107 s
+   PASS  corners      11 of 11 items passed, 116 s
+   PASS  bench        15 of 15 items passed, 243 s
+   PASS  exceptions   3 of 3 items passed, 277 s
+   OPEN  clocks       8 of 10 items passed, 277 s
+           fail slew/func/TT: 60.945 ps (at most 60), u_output_stage.g_lane[0].u_queue.entry_data[258]$_DFF_P_/CLK; 8 of 3782 pins over [open: top-route-5: 60.9 ps against 60 ps at TT on 8 register clock pins of the output 
+           fail slew/shift/TT: 60.945 ps (at most 60), u_output_stage.g_lane[0].u_queue.entry_data[258]$_DFF_P_/CLK; 8 of 3782 pins over [open: top-route-5: 60.9 ps against 60 ps at TT on 8 register clock pins of the output
+   PASS  constrained  19 of 19 items passed, 277 s
+   PASS  sdc          20 of 20 items passed, 280 s
+   PASS  gatesim      24 of 24 items passed, 289 s
+   PASS  macros       11 of 11 items passed, 292 s
+   PASS  power        3 of 3 items passed, 298 s
+   PASS  routing      6 of 6 items passed, 317 s
+   OPEN  ir           0 of 2 items passed, 495 s
+           fail drop/VDD: 2.3123 % (at most 2), 16.2 mV at u_bank0 (184.005, 61.122) [open: top-route-5: 2.31% against 2% at u_bank0's supply pins (184.0, 61.1 um), with M7 at 5.4 um a pair (3.08% at 10.8 um in top-route-3)
+           fail drop/VSS: 2.1149 % (at most 2), 14.8 mV at u_bank1 (329.589, 60.738) [open: top-route-5: 2.11% against 2% at u_bank1's supply pins (329.6, 60.7 um); the 22.5% of top-route-3 at an unfed channel rail is gone 
+   PASS  mutants      2 of 2 items passed, 700 s
+   PASS  lvs          7 of 7 items passed, 794 s
+   OPEN  drc          3 of 4 items passed, 1877 s
+           fail rule/M4.W.3: 16778 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (265.25, 407.76) in bishamon, (265.46, 407.76) in bishamon, (266.33, 407.76) in bishamon and 16775 more; 
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail bishamon_bank: build/signoff/bishamon_bank/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bishamon (not signed off): 24 passed; open: ir, drc, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took about 33 minutes on 8 cores; drc, which covered 352 of the
+die's 1,760 windows, ended last, 31 minutes in.
+
+Run top-route-3
+---------------
+
 First full ``signoff run signoff/bishamon.toml --record`` at the top, on
 2026-12-26, on the layout of run top-route-3 (copied into the main build
 folder) with the partitions' final files: the bank's route-6 layout and the

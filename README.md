@@ -15,19 +15,17 @@ every level with full line and branch coverage, and is frozen. Every level is
 routed to GDS and has a `signoff run` verdict. The front end is SIGNOFF PASS.
 The bank is SIGNOFF OPEN on two listed misses: slew on 7 pins at SS (up to
 0.362 ns against 0.32 ns) and the static drop on VSS (1.018% against 1%). The
-top (run top-route-3) routes with no global-route overflow and 2 router
-markers, and its sign-off run ends FAIL only because its pending rows were
-written during the run; every failing item is listed in signoff/pending:
-hold at FF (-10.8 ps on 20 endpoints into `u_bank1`), slew on 77 pins, two
-M6 shorts at the front end's edge, gate simulation from one random start (a
-bank RTL assertion's reset gate), IR drop (two grid faults since fixed in the
-flow) and, as a tool row, M4.W.3 markers at the partitions' RAM pins. Flat
-timing on the routed layouts reads -32.7 ps of setup at SS and -21.7 ps of
-hold at FF, on the hops into the partitions; every station-to-station
-segment of the bus plan has positive slack at both corners
-(runs/own_checks_routed.rst, doc/bus_plan.rst).
+top (run top-route-5) is SIGNOFF OPEN: setup (+21.9 ps) and hold (+2.9 ps)
+are met, its routing, LVS, equivalence and gate simulation pass, and its
+open items are slew on 22 pins, clock-pin slew on 8 output-stage registers
+(60.9 ps against 60 ps at TT), the static drop (VDD 2.31%, VSS 2.11%
+against 2%), M4.W.3 markers at the partitions' RAM pins (a tool row) and the
+bank's own OPEN run. Flat timing across all levels on the routed layouts
+meets setup (+1.5 ps at SS) and hold (+4.3 ps at FF), and every segment of
+the bus plan has positive slack at both corners (runs/own_checks_routed.rst,
+doc/bus_plan.rst). Every miss is listed in signoff/pending.
 
-![Routed top level (top-route-3): front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_6_final.png)
+![Routed top level (top-route-5): front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_6_final.png)
 
 ![Routed bank partition: four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
 
@@ -42,7 +40,7 @@ is listed there with it.
 The RTL of these figures is that of the freeze commit 4174bc9. Sign-off
 figures are from the runs with `--record` whose figures stand in
 runs/signoff.csv: the front end's route-3 routing, the bank's route-6
-database and the top's top-route-3 layout. Each row names the run or record
+database and the top's top-route-5 layout. Each row names the run or record
 that made it.
 
 | Target | Specification | Measured | Run |
@@ -54,28 +52,29 @@ that made it.
 | Bank cells (synthesis) | about 24,000 | 24,994 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
 | Front-end cells (synthesis) | about 18,000 | 29,320 | `make synth-bishamon_frontend` |
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
-| Setup at SS, routed and extracted, top (partition views) | no negative slack | +23.4 ps | sign-off slack, top-route-3 |
+| Setup at SS, routed and extracted, top (partition views) | no negative slack | +21.9 ps | sign-off slack, top-route-5 |
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | runs/own_checks_placed.rst |
 | Long leg aspect | about 3.5:1 | 2.7:1 (missed) | doc/floorplan.rst |
 | Setup at SS, routed and extracted, bank | no negative slack | +10.5 ps | sign-off slack, route-6 |
 | Setup at SS, routed and extracted, front end | no negative slack | +2.7 ps | sign-off slack, route-3 |
-| Hold, routed, bank / front end / top | no negative slack | +4.0 ps / +6.9 ps / -10.8 ps (missed) | sign-off slack, route-6 / route-3 / top-route-3 |
+| Hold, routed, bank / front end / top | no negative slack | +4.0 ps / +6.9 ps / +2.9 ps | sign-off slack, route-6 / route-3 / top-route-5 |
 | Register clock skew at SS, partitions | about 30 ps aim | 46 ps bank, 60 ps front end (missed) | `6_final` register latency |
 | Clock-pin slew at TT | at most 60 ps | met in both partitions | sign-off clocks |
-| Slew, bank / top | at most 0.32 ns | 7 pins up to 0.362 ns / 77 pins up to 0.497 ns at SS (missed) | sign-off electrical, route-6 / top-route-3 |
+| Slew, bank / top | at most 0.32 ns | 7 pins up to 0.362 ns / 22 pins up to 0.616 ns at SS (missed) | sign-off electrical, route-6 / top-route-5 |
 | IR drop inside the partitions | 1% of the 3% share | front end passes; bank VSS 1.018% (missed) | sign-off ir |
-| IR drop at the top | 2% of the 3% share | VDD 3.08%, VSS 22.5% (missed; grid faults fixed in the flow since) | sign-off ir, top-route-3 |
-| Global route, partitions / top | no overflow | 0 / 0 | runs/bank_routing.rst, runs/top_route.rst (top-route-3) |
-| Bus crossings past `u_bank0` | at most 70% of derated tracks | north channel 79% (missed), band 6%, south channel 55% | top-route-3 crossing report |
+| IR drop at the top | 2% of the 3% share | VDD 2.31%, VSS 2.11% (missed) | sign-off ir, top-route-5 |
+| Global route, partitions / top | no overflow | 0 / 0 | runs/bank_routing.rst, runs/top_route.rst (top-route-5) |
+| Bus crossings past `u_bank0` | at most 70% of derated tracks | north channel 85% (missed), band 3%, south channel 57% | top-route-5 crossing report |
 | DRC, LVS (metal trace), both partitions | clean | clean | sign-off drc, lvs, routing |
-| DRC, LVS, routing, top | clean | LVS clean; 2 router shorts; M4.W.3 at the partitions' RAM pins (tool row) | sign-off, top-route-3 |
-| SLVT share | at most 25% of cells | unit 2.8% (bank 3.1%, front end 2.5%, top 1.4%) | runs/own_checks_routed.rst |
+| DRC, LVS, routing, top | clean | LVS and routing clean; M4.W.3 at the partitions' RAM pins (tool row) | sign-off, top-route-5 |
+| Clock-pin slew at TT, top | at most 60 ps | 60.9 ps on 8 of 3,782 pins (missed) | sign-off clocks, top-route-5 |
+| SLVT share | at most 25% of cells | unit 2.8% (bank 3.1%, front end 2.5%) | runs/own_checks_routed.rst, top-route-5 |
 | Utilization after routing, bank / front end | (starting figure only) | 56.1% / 60.4% | `6_final` area report |
-| Flat timing at SS / FF, all levels | no negative slack | setup -32.7 ps at SS, hold -21.7 ps at FF (missed) | runs/own_checks_routed.rst, top-route-3 |
-| Bus-plan table, every station segment | positive slack at both corners | all positive (routed) | doc/bus_plan.rst, top-route-3 |
+| Flat timing at SS / FF, all levels | no negative slack | setup +1.5 ps at SS, hold +4.3 ps at FF | runs/own_checks_routed.rst, top-route-5 |
+| Bus-plan table, every station segment | positive slack at both corners | all positive (routed), the hops into the partitions too | doc/bus_plan.rst, top-route-5 |
 | Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops | runs/own_checks_routed.rst |
-| Top level: detailed route, GDS, sign-off | sign-off | GDS; sign-off FAIL on listed misses | runs/top_signoff.rst |
+| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on listed misses | runs/top_signoff.rst, top-route-5 |
 
 ## Layout
 
