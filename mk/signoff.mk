@@ -5,7 +5,17 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # Every level gets a verdict, so a failing run does not stop the next one. The
 # partitions go first, because the top's levels check reads their runs.
 .PHONY: signoff signoff-runs signoff-verdicts $(addprefix signoff-,$(LEVELS))
-signoff: signoff-verdicts own-checks scan-shift reset-x
+# The own checks and the scan shift read the layouts that the runs leave, and
+# they name no database as a prerequisite (see mk/own.mk), so they start only
+# after the verdicts, also under make -j. Each part gives its verdict before
+# the target fails.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-verdicts || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	exit $$status
 
 signoff-bishamon_bank: $(BUILD)/bishamon_bank/6_final.gds
 signoff-bishamon_frontend: $(BUILD)/bishamon_frontend/6_final.gds
