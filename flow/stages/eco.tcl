@@ -60,9 +60,12 @@ foreach inst [$block getInsts] {
 # The whole block is routed again after the repair, and a net's new route
 # can be much longer than the one that was extracted: with the flow's slew
 # margin of 10% the bank came back with 39 pins up to 0.496 ns against
-# 0.32 ns at SS. The ECO repairs slew with a margin of 30%.
+# 0.32 ns at SS. With a margin of 30% it came back with 7 pins up to 0.362 ns
+# (route-6): nets between the two pin channels took a longer way after the
+# re-route, up to 1.6 times the slew that the repair had left them. The ECO
+# repairs slew with a margin of 50%, so that such a net stays under the limit.
 set eco_setup_margin 10
-set eco_slew_margin 30
+set eco_slew_margin 50
 if {$eco_needed} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
