@@ -60,13 +60,27 @@ foreach inst [$block getInsts] {
 # The whole block is routed again after the repair, and a net's new route
 # can be much longer than the one that was extracted: with the flow's slew
 # margin of 10% the bank came back with 39 pins up to 0.496 ns against
-# 0.32 ns at SS. With a margin of 30% it came back with 7 pins up to 0.362 ns
-# (route-6): nets between the two pin channels took a longer way after the
-# re-route, up to 1.6 times the slew that the repair had left them. The ECO
-# repairs slew with a margin of 50%, so that such a net stays under the limit.
+# 0.32 ns at SS, and with 30% with 7 pins up to 0.362 ns (route-6), on nets
+# between the two pin channels.
+#
+# repair_design does not read the extracted parasitics: without an estimate
+# it falls back on the library's wire-load model (EST-0027), which goes by
+# fanout, not length, so up to route-6 the slew repair here never saw those
+# long two-pin nets (and on the top's routes it counted 774 slew misses
+# where the extraction has 22). The block is therefore routed globally
+# first, as in the global route stage, and slew is repaired on the global
+# routes' parasitics with a margin of 50%. Setup and hold are repaired after
+# it.
 set eco_setup_margin 10
 set eco_slew_margin 50
 if {$eco_needed} {
+  set_routing_layers -signal $platform_min_layer-$max_routing_layer \
+    -clock $platform_min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $platform_min_layer-$max_routing_layer 0.25
+  pin_access
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $report_dir/5_3_eco_repair.congestion.rpt
+  estimate_parasitics -global_routing
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports scan_en]
