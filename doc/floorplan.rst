@@ -299,8 +299,8 @@ M1, M2   rails       0.018       0.54         rows in every channel
 M5       vertical    0.120       5.4 a pair   channels and station areas
 M6       horizontal  0.288       5.4 a pair   channels and station areas
 M7       vertical    0.288       5.4 a pair   whole unit
-M8       horizontal  1.600       6.25 a pair  whole unit
-M9       vertical    1.600       6.25 a pair  whole unit, supply pins
+M8       horizontal  1.960       6.25 a pair  whole unit
+M9       vertical    1.960       6.25 a pair  whole unit, supply pins
 =======  ==========  ==========  ===========  ===========================
 
 The top's cells get rails and M5 and M6 straps of their own in every channel.
@@ -320,7 +320,9 @@ runs at a 5.4 um pitch a pair: at 10.8 um the third top run's sign-off read
 channel of 11.7 um holds two M7 straps of each net.
 M7 is 0.288 um wide, not the 0.544 um that the deck also allows, because a
 wider strap leaves the router no M7 track in a 0.57 um cell under it. M8 and
-M9 carry the current from the bumps. pdngen's default via arrays break the
+M9 carry the current from the bumps; they are 1.96 um wide, just under the
+deck's 2.0 um maximum, since M8 and M9 carry no signal at the top (1.6 um up
+to top-route-5). pdngen's default via arrays break the
 deck's spacing between M6 and M7 and between M8 and M9, so those connections
 are cut at a pitch of 0.078 um and 0.114 um.
 

@@ -31,7 +31,12 @@ set m5_pitch 5.4
 set m6_pitch 5.4
 set m7_width 0.288
 set m7_pitch 5.4
-set mesh_width 1.6                ;# M8 and M9
+# M8 and M9 are 1.96 um wide, just under the deck's 2.0 um maximum, with
+# 1.165 um between the nets against its 1.0 um for wide metal. At 1.6 um the
+# M8 and M9 mesh held about 6 of the 16.2 mV of VDD drop that sign-off read
+# at u_bank0 in top-route-5 (the drop fell by 3.1 mV with their resistance
+# halved, top IR record).
+set mesh_width 1.96               ;# M8 and M9
 set mesh_pitch 6.25               ;# eight pairs to a bump pitch
 set bump_pitch 50.0
 set bump_pad 16.0
