@@ -8,7 +8,10 @@ set leaf_size 16                    ;# registers on one clock gate or leaf buffe
 set leaf_span 30                    ;# um, half perimeter of a leaf group
 set leaf_light 6                    ;# registers at most in a light group
 set leaf_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}   ;# light, full
-set leaf_gates {ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L}     ;# ICGx3 has the output stage of BUFx3
+# The light gate is ICGx2, as in the bank: on an ICGx1 the output stage's
+# light groups reached 60.9 ps of clock-pin slew at TT against 60 ps (8 pins
+# of lane 0's queue behind g_entry[4]'s u_icg_1, four registers, top-route-5).
+set leaf_gates {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}     ;# ICGx3 has the output stage of BUFx3
 
 # TAP BALANCING
 set tap_delay_cell BUFx2_ASAP7_75t_L
