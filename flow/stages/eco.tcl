@@ -33,8 +33,8 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misse
 
 # REPAIR
 # Every placed cell is locked, so that only new and resized cells move in
-# legalization. The pins of each net are recorded before the repair, and a
-# net whose pins changed or moved loses its wires and is routed again.
+# legalization. The pins of each net are recorded before the repair, and
+# the nets whose pins changed or moved are counted.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -67,19 +67,34 @@ foreach inst [$block getInsts] {
 # it falls back on the library's wire-load model (EST-0027), which goes by
 # fanout, not length, so up to route-6 the slew repair here never saw those
 # long two-pin nets (and on the top's routes it counted 774 slew misses
-# where the extraction has 22). The block is therefore routed globally
-# first, as in the global route stage, and slew is repaired on the global
-# routes' parasitics with a margin of 50%. Setup and hold are repaired after
-# it.
-set eco_setup_margin 10
-set eco_slew_margin 50
-if {$eco_needed} {
+# where the extraction has 22). The global router, for its part, leaves a
+# net that has wires alone (0 um of global routes on the routed bank). So
+# every signal and clock wire is removed first, the block is routed
+# globally as in the global route stage, and slew is repaired on those
+# routes' parasitics with a margin of 50%, then setup and hold. Routing
+# only the changed nets on top of the kept routes had broken the
+# connectivity of thousands of untouched nets and crashed the detailed
+# router, so the whole block is routed again afterwards: global route, then
+# a full detailed route on its guides.
+proc eco_global_route {congestion_report} {
+  global platform_min_layer platform_min_clock_layer max_routing_layer
   set_routing_layers -signal $platform_min_layer-$max_routing_layer \
     -clock $platform_min_clock_layer-$max_routing_layer
   set_global_routing_layer_adjustment $platform_min_layer-$max_routing_layer 0.25
   pin_access
-  global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $report_dir/5_3_eco_repair.congestion.rpt
+  global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
+}
+set eco_setup_margin 10
+set eco_slew_margin 50
+if {$eco_needed} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  eco_global_route $report_dir/5_3_eco_repair.congestion.rpt
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
@@ -122,25 +137,8 @@ foreach net [$block getNets] {
 puts "eco: $changed nets changed by the repair"
 
 # ROUTE AGAIN
-# Routing only the changed nets on top of the kept routes broke the
-# connectivity of thousands of untouched nets and crashed the detailed
-# router, so every signal and clock wire is removed and the whole block is
-# routed again: global route with the settings of the global route stage,
-# then a full detailed route on its guides.
-if {$changed > 0} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  set_routing_layers -signal $platform_min_layer-$max_routing_layer \
-    -clock $platform_min_clock_layer-$max_routing_layer
-  set_global_routing_layer_adjustment $platform_min_layer-$max_routing_layer 0.25
-  pin_access
-  global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $report_dir/5_3_eco.congestion.rpt
+if {$eco_needed} {
+  eco_global_route $report_dir/5_3_eco.congestion.rpt
   detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
 } elseif {[file exists $report_dir/5_2_route.drc.rpt]} {
   file copy -force $report_dir/5_2_route.drc.rpt $report_dir/5_3_eco.drc.rpt
@@ -152,9 +150,9 @@ if {$changed > 0} {
 # router's patches (min-area and end-of-line fills): written after it, the
 # bank's database lost them, and sign-off's routing check found thousands of
 # markers where the router had left none.
-# With nothing changed, the routed database is taken as it was read, since
+# With nothing to repair, the routed database is taken as it was read, since
 # this session's copy went through the first extraction.
-if {$changed > 0} {
+if {$eco_needed} {
   write_stage 5_3_eco
 } else {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
