@@ -56,13 +56,6 @@ if {$overflow > $overflow_limit} {
 # run's detailed routes put 77 pins over 0.32 ns at SS, up to 0.497 ns on the
 # bank 1 requests under u_bank0.
 set route_slew_margin 30
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
-unset_dont_use $delay_cells
-unset_dont_touch [get_cells [hold_cells]]
 # Hold is repaired with the margin of the tree, although it is not enough:
 # on the third run, hold at FF was +10.0 ps on the global routes and -13.2 ps
 # once the detailed routes were extracted, on the bank stations' last hop into
@@ -70,17 +63,43 @@ unset_dont_touch [get_cells [hold_cells]]
 # fell below the margin, and the repair had not finished its first iteration
 # after 25 minutes (fourth and fifth runs, top routing record).
 set route_hold_margin $hold_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use $delay_cells
-detailed_placement
-global_connect
-set_dont_touch [get_cells [hold_cells]]
-utl::teeStringBegin
-global_route -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
-  -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
-set overflow [route_overflow [utl::teeStringEnd]]
+proc repair_on_global_routes {pass} {
+  global route_slew_margin cap_margin setup_margin route_hold_margin platform_primary_vt guides report_dir
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
+  unset_dont_use $delay_cells
+  unset_dont_touch [get_cells [hold_cells]]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $delay_cells
+  detailed_placement
+  global_connect
+  set_dont_touch [get_cells [hold_cells]]
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
+  set overflow [route_overflow [utl::teeStringEnd]]
+  estimate_parasitics -global_routing
+  set slew_misses [sta::max_slew_violation_count]
+  puts "route: repair pass $pass, $overflow overflow edges and $slew_misses slew misses on the new global routes"
+  return [list $overflow $slew_misses]
+}
+# A repair pass moves and adds cells, and the global routes after it can
+# still miss slew: top-route-5 wrote this stage with 17 pins over 0.32 ns on
+# its own final global routes (up to 0.576 ns at place8500/A), and its
+# detailed routes had 22. A second slew repair on those routes, tried on
+# that database, left 3 after legalization and a new global route. So the
+# repair runs again on each new global route while
+# slew misses remain, three passes at most.
+set route_passes 3
+for {set pass 1} {$pass <= $route_passes} {incr pass} {
+  lassign [repair_on_global_routes $pass] overflow slew_misses
+  if {$overflow > $overflow_limit || $slew_misses == 0} break
+}
 report_crossings $guides 5_1_grt
 check_guide_layers $guides $max_routing_layer
 
