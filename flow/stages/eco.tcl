@@ -63,19 +63,22 @@ foreach inst [$block getInsts] {
 # 0.32 ns at SS, and with 30% with 7 pins up to 0.362 ns (route-6), on nets
 # between the two pin channels.
 #
-# repair_design does not read the extracted parasitics: without an estimate
-# it falls back on the library's wire-load model (EST-0027), which goes by
-# fanout, not length, so up to route-6 the slew repair here never saw those
-# long two-pin nets (and on the top's routes it counted 774 slew misses
-# where the extraction has 22). The global router, for its part, leaves a
-# net that has wires alone (0 um of global routes on the routed bank). So
-# every signal and clock wire is removed first, the block is routed
-# globally as in the global route stage, and slew is repaired on those
-# routes' parasitics with a margin of 50%, then setup and hold. Routing
-# only the changed nets on top of the kept routes had broken the
-# connectivity of thousands of untouched nets and crashed the detailed
-# router, so the whole block is routed again afterwards: global route, then
-# a full detailed route on its guides.
+# Setup and hold are repaired first, on the extracted routes (the resizer
+# times a routed block on them). Slew is not: repair_design does not read the
+# extracted parasitics, and without an estimate it falls back on the
+# library's wire-load model (EST-0027), which goes by fanout, not length, so
+# up to route-6 the slew repair here never saw those long two-pin nets (on
+# the top's routes it counted 774 slew misses where the extraction has 22).
+# The global router, for its part, leaves a net that has wires alone (0 um
+# of global routes on the routed bank). So every signal and clock wire is
+# then removed, the block is routed globally as in the global route stage,
+# and slew is repaired on those routes' parasitics with a margin of 50%, and
+# setup once more. Hold is not repaired on the global routes: with the clock
+# wires estimated too, 328 endpoints of the bank missed hold there and the
+# repair ran out of its buffers (RSZ-0060). Routing only the changed nets on
+# top of the kept routes had broken the connectivity of thousands of
+# untouched nets and crashed the detailed router, so the whole block is
+# routed again afterwards: global route, then a full detailed route.
 proc eco_global_route {congestion_report} {
   global platform_min_layer platform_min_clock_layer max_routing_layer
   set_routing_layers -signal $platform_min_layer-$max_routing_layer \
@@ -87,6 +90,14 @@ proc eco_global_route {congestion_report} {
 set eco_setup_margin 10
 set eco_slew_margin 50
 if {$eco_needed} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
+  unset_dont_use $delay_cells
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $delay_cells
+
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -100,12 +111,6 @@ if {$eco_needed} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning
-  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
-  unset_dont_use $delay_cells
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-  set_case_analysis 0 [get_ports scan_en]
-  set_dont_use $delay_cells
 }
 
 # A resized cell may overlap its neighbours, so it is free to move.
