@@ -33,8 +33,8 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misse
 
 # REPAIR
 # Every placed cell is locked, so that only new and resized cells move in
-# legalization. The pins of each net are recorded before the repair, and
-# the nets whose pins changed or moved are counted.
+# legalization. The pins of each net are recorded before the repair, and a
+# net whose pins changed or moved loses its wires and is routed again.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -60,36 +60,26 @@ foreach inst [$block getInsts] {
 # The whole block is routed again after the repair, and a net's new route
 # can be much longer than the one that was extracted: with the flow's slew
 # margin of 10% the bank came back with 39 pins up to 0.496 ns against
-# 0.32 ns at SS, and with 30% with 7 pins up to 0.362 ns (route-6), on nets
-# between the two pin channels.
+# 0.32 ns at SS. The ECO repairs slew with a margin of 30%.
 #
-# Setup and hold are repaired first, on the extracted routes (the resizer
-# times a routed block on them). Slew is not: repair_design does not read the
-# extracted parasitics, and without an estimate it falls back on the
-# library's wire-load model (EST-0027), which goes by fanout, not length, so
-# up to route-6 the slew repair here never saw those long two-pin nets (on
+# repair_design does not read the extracted parasitics: without an estimate
+# it falls back on the library's wire-load model (EST-0027), which goes by
+# fanout, not length, so it does not see a long two-pin net that misses (on
 # the top's routes it counted 774 slew misses where the extraction has 22).
-# The global router, for its part, leaves a net that has wires alone (0 um
-# of global routes on the routed bank). So every signal and clock wire is
-# then removed, the block is routed globally as in the global route stage,
-# and slew is repaired on those routes' parasitics with a margin of 50%, and
-# setup once more. Hold is not repaired on the global routes: with the clock
-# wires estimated too, 328 endpoints of the bank missed hold there and the
-# repair ran out of its buffers (RSZ-0060). Routing only the changed nets on
-# top of the kept routes had broken the connectivity of thousands of
-# untouched nets and crashed the detailed router, so the whole block is
-# routed again afterwards: global route, then a full detailed route.
-proc eco_global_route {congestion_report} {
-  global platform_min_layer platform_min_clock_layer max_routing_layer
-  set_routing_layers -signal $platform_min_layer-$max_routing_layer \
-    -clock $platform_min_clock_layer-$max_routing_layer
-  set_global_routing_layer_adjustment $platform_min_layer-$max_routing_layer 0.25
-  pin_access
-  global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
-}
+# repair_timing times the routed block on the extracted parasitics. Three
+# changes were tried on the rebuilt bank and left out (bank routing record):
+# the global router leaves every net that has wires alone (0 um), so a
+# global route on the routed block gives no estimate; with the wires removed
+# first, slew was repaired on global routes, but hold there, with the clock
+# wires estimated too, had 328 misses and ran out of buffers (RSZ-0060); and
+# setup repaired first on the extracted routes, before any repair_design,
+# crashed in the global router's callback on a cell swap (signal 11).
 set eco_setup_margin 10
-set eco_slew_margin 50
+set eco_slew_margin 30
 if {$eco_needed} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
   unset_dont_use $delay_cells
@@ -97,20 +87,6 @@ if {$eco_needed} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $delay_cells
-
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  eco_global_route $report_dir/5_3_eco_repair.congestion.rpt
-  estimate_parasitics -global_routing
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning
 }
 
 # A resized cell may overlap its neighbours, so it is free to move.
@@ -142,8 +118,25 @@ foreach net [$block getNets] {
 puts "eco: $changed nets changed by the repair"
 
 # ROUTE AGAIN
-if {$eco_needed} {
-  eco_global_route $report_dir/5_3_eco.congestion.rpt
+# Routing only the changed nets on top of the kept routes broke the
+# connectivity of thousands of untouched nets and crashed the detailed
+# router, so every signal and clock wire is removed and the whole block is
+# routed again: global route with the settings of the global route stage,
+# then a full detailed route on its guides.
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_routing_layers -signal $platform_min_layer-$max_routing_layer \
+    -clock $platform_min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $platform_min_layer-$max_routing_layer 0.25
+  pin_access
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $report_dir/5_3_eco.congestion.rpt
   detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
 } elseif {[file exists $report_dir/5_2_route.drc.rpt]} {
   file copy -force $report_dir/5_2_route.drc.rpt $report_dir/5_3_eco.drc.rpt
@@ -155,9 +148,9 @@ if {$eco_needed} {
 # router's patches (min-area and end-of-line fills): written after it, the
 # bank's database lost them, and sign-off's routing check found thousands of
 # markers where the router had left none.
-# With nothing to repair, the routed database is taken as it was read, since
+# With nothing changed, the routed database is taken as it was read, since
 # this session's copy went through the first extraction.
-if {$eco_needed} {
+if {$changed > 0} {
   write_stage 5_3_eco
 } else {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
