@@ -247,3 +247,45 @@ repairing``), so its path is unchanged. It was run again in the main build
 folder from the ECO onward at the same 8 threads (``make
 views-bishamon_bank``): the final netlist, DEF, abstract and the three timing
 views came out byte for byte as before, and the SPEF apart from its date line.
+
+Rebuild after the freeze change (route-7)
+-----------------------------------------
+
+The bank was rebuilt from synthesis in the main build folder at 6 threads
+(``make THREADS=6 build/bishamon_bank/6_final.gds``) for three changes: the
+protocol assertions' reset gate (doc/plan.rst, changes since the freeze), the
+core grid kept 0.864 um closer to the RAMs so that the rail along the RAM
+row's foot has vias to M5 (route-6's 1.018% VSS drop sat on that rail), and
+the ECO stage. Synthesis gives 24,999 cells (24,994 before, same 7,483
+flops). The new floorplan's grid, read back from ``2_floorplan.odb``: the
+VSS rail at y = 36.72 um now has its via stack to M5 under each strap
+(M5 straps end at 36.743 um, were 36.203 um), and an M5 strap now fits
+between the middle RAM pair. The bank is one site wider (132.84 um against
+132.786 um), since its width follows the synthesized area.
+
+Before its ECO the new bank misses setup by 76.9 ps (78 endpoints), hold by
+2.1 ps (3 endpoints) and slew on 27 pins, on the extracted routes.
+
+The ECO stage's slew repair was found not to read the extracted routes:
+``repair_design`` has no estimated parasitics in that session and falls back
+on the library's wire-load model (``EST-0027 no estimated parasitics. Using
+wire load models``), which goes by fanout. That is why route-6's ECO never
+repaired the long two-pin nets between the pin channels. Three changes were
+tried on this bank, each from its routed database (5_2_route), and left out:
+
+1. A global route before the repair, to repair on its parasitics: the global
+   router leaves alone every net that has wires (``GRT-0018 Total
+   wirelength: 0 um``), so the repair ran on the placement estimate (451 slew
+   misses at a 50% margin, 542 buffers). Stopped.
+2. All wires removed first, then global route (334,543 um), slew repaired
+   on its parasitics (451 misses at 50%, 524 buffers in 287 nets), setup
+   (181 endpoints), then hold: with the clock wires estimated too, 328
+   endpoints missed hold and the repair stopped at its buffer limit
+   (``RSZ-0060 Max buffer count reached``) after 308 buffers.
+3. Setup and hold first on the extracted routes, then 2.: the setup repair
+   crashed at its first cell swap, in the global router's callback
+   (``grt::GlobalRouter::addDirtyNet`` under ``dbInst::swapMaster``, signal
+   11). Route-6's sequence, with ``repair_design`` first, does not reach it.
+
+The ECO stage keeps route-6's sequence (slew margin 30%), with what it does
+written down in it.

@@ -342,3 +342,35 @@ The detailed router left no marker (2 in the third run), and hold at FF is
 met after extraction (+7.2 ps, against -13.2 ps), with the partitions timed
 by their views. The north channel over ``u_bank0`` carries 355 nets against
 its budget of 293, the band 16.
+
+Slew after top-route-5: where the misses come from
+---------------------------------------------------
+
+The 22 pins over 0.32 ns at SS in top-route-5's sign-off were already there
+on the stage's own global routes: its ``5_1_grt`` timing report, on the
+routes that follow the repair, lists 17 pins over the limit, up to
+0.576 ns at ``place8500/A`` (0.616 ns after extraction). The repair ran on
+the first global route; legalization and the second global route then gave
+some nets other routes, and the stage wrote its database without a look at
+slew. The worst nets are hops of the far banks' buses across a long-leg
+bank, each driven by a BUFx3 that placement inserted: ``net8501`` from
+``place8501`` at (319.8, 142.6) um to ``place8500`` at (323.0, 283.8) um,
+across ``u_bank2``, about 141 um apart, has about 350 um of detailed route
+on M2 to M7 and 6.8 kOhm, 62 fF in the sign-off SPEF.
+
+Trial on the stage's database (scratch folder, 4 threads): a second slew
+repair on a fresh global route of ``5_1_grt.odb`` found 15 misses on those
+routes, inserted 113 buffers in 88 nets and resized 2; after legalization
+and a third global route 3 misses were left (up to 0.491 ns at
+``place8468/A``) and setup was -2.1 ps on the estimate, since that trial
+repaired no setup. The stage now repeats its repair, setup and hold
+included, on each new global route while slew misses remain, three passes
+at most.
+
+A repair after detailed routing was also tried on top-route-5's routed
+database, with the partitions' ECO sequence: ``repair_design`` there reads
+no extracted parasitics and falls back on the wire-load model
+(``EST-0027``), and counted 774 slew misses where the extraction has 22
+(906 buffers in 708 nets). With the parasitics source set to the detailed
+routes it crashed in the global router (``getPinGridPositions`` under
+``makeBufferedNetGroute``). The top has no ECO stage.
