@@ -371,21 +371,23 @@ its runs (``signoff run --only gatesim``).
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, and is listed in this section with that reason and its commit.
 
-Changes since the freeze:
+Changes called for since the freeze, not yet made:
 
-* The bank's protocol assertions wait for the real reset (new unit
-  ``bank_reset_seen``, used by the input queue, the result queue and the
-  forwarding buffer). Reason, a failing test: in the top's gate simulation
-  (sign-off of run top-route-3) every test from one of the three random
-  starts stopped at 2 ns on the result queue's credit assertion in
-  ``u_bank2``. At the top the bank's reset input comes through the top's pin
-  register and two reset stations, which start random, so the bank's reset
-  register could read low once and then high before the real reset arrived,
-  and "reset seen" was set on that. The gate now needs ``rst_n_q`` low on
-  ``RESET_STAGES + 1`` consecutive edges: the ``RESET_STAGES`` registers
-  between ``rst_n`` and ``rst_n_q`` give at most that many random low samples
-  before the real reset. The change adds no function and no cell (its output
-  feeds the assertions only); it changes the bank's synthesis input, so the
-  bank is rebuilt from synthesis with it. The bank's bench and coverage
-  (100% of lines and branches) pass with it; the top's gate simulation from
-  random starts is its test.
+* The bank's protocol assertions need a stronger reset gate. In the top's
+  gate simulation (sign-off of run top-route-3) every test from one of the
+  three random starts stops at 2 ns on the result queue's credit assertion
+  in ``u_bank2``: at the top the bank's reset input comes through the top's
+  pin register and two reset stations, which start random, so the bank's
+  reset register can read low once and then high before the real reset
+  arrives, and "reset seen" is set on that. The gate should need
+  ``rst_n_q`` low on ``RESET_STAGES + 1`` consecutive edges, since the
+  ``RESET_STAGES`` registers between ``rst_n`` and ``rst_n_q`` give at most
+  that many random low samples before the real reset. Such a gate (a unit
+  of its own used by the input queue, the result queue and the forwarding
+  buffer) was written and passed the bank's bench and coverage (100% of
+  lines and branches), but it was taken out again with the bank's rebuild
+  (runs/bank_routing.rst, route-7): the change adds no function, yet the
+  bank's synthesis gave 24,999 cells against 24,994, and the rebuilt bank
+  came out of its ECO at -76.3 ps of setup at SS (-55.5 ps after the
+  threshold polish) against route-6's +10.5 ps. It waits for a bank flow
+  whose ECO holds timing on a changed netlist.
