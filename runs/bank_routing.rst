@@ -289,3 +289,35 @@ tried on this bank, each from its routed database (5_2_route), and left out:
 
 The ECO stage keeps route-6's sequence (slew margin 30%), with what it does
 written down in it.
+
+Route-7 result, and the bank taken back to route-6
+--------------------------------------------------
+
+With route-6's ECO sequence the rebuilt bank came out as below
+(``make THREADS=6``; the database is kept outside the project):
+
+::
+
+   eco: setup -76.9 ps, hold -2.1 ps, 27 slew and 0 capacitance misses, repairing
+   [INFO RSZ-0034] Found 125 slew violations.        (wire-load model)
+   repair_timing: final WNS +10.550 ps on its own parasitics
+   eco: 526 nets changed by the repair; detailed route 0 violations
+   timing: 5_4_vt_before at SS, WNS -76.3 ps, TNS -5662.3 ps, 161 setup violations
+   vt: nothing left to swap on the worst path (-55.5 ps)
+   timing: 6_final at SS, WNS -55.5 ps, TNS -4114.7 ps, 139 setup violations
+   timing: 6_final hold, worst -0.3 ps, 2 hold violations
+
+The worst path runs from ``merged_slot_begin[95]`` to the result queue's
+``tree_data[30]``, with its launch clock 71 ps later than its capture clock
+(320.1 ps against 249.3 ps) and an OR4x1 driving 21 fF of wire (212 ps).
+``signoff run --only ir,electrical`` on this bank: VSS drop 0.559% and VDD
+0.519% (route-6: VSS 1.018%), so the grid change does what it was for;
+slew 4 pins at SS up to 0.340 ns.
+
+A bank 66 ps worse in setup was not taken. The RTL gate and the grid
+change were taken out again and route-6's files put back in the main build
+folder; the clean run of the same day had rebuilt route-6 from a clean
+checkout byte for byte (clean sign-off record), so those files are what the
+committed sources make. The ECO stage keeps only its corrected comments
+(its code is route-6's). The next bank rebuild needs an ECO whose repair
+sees the routes it repairs, and then both changes again.
