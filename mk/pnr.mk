@@ -6,7 +6,7 @@ TARGET_STAGE ?= 3_place
 # tee must not hide the session's exit status.
 define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	bash -o pipefail -c 'LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	bash -o pipefail -c 'LEVEL=$(1) THREADS=$(PNR_THREADS) openroad -no_init -no_splash -exit \
 	  flow/stages/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log'
 endef
 
@@ -75,7 +75,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_route.odb $(call stamp,flow/stages/fi
 # database and its SPEF.
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.gds $(call stamp,flow/stages/abstract.tcl)
 	@mkdir -p $(BUILD)/$(1)/logs
-	bash -o pipefail -c 'CORNER=$$* LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit \
+	bash -o pipefail -c 'CORNER=$$* LEVEL=$(1) THREADS=$(PNR_THREADS) openroad -no_init -no_splash -exit \
 	  flow/stages/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_views_$$*.log'
 
 check-targets-$(1): $(BUILD)/$(1)/$(TARGET_STAGE).odb

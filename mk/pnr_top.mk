@@ -6,7 +6,7 @@ TOP_PARTITIONS := bishamon_bank bishamon_frontend
 
 define top_session
 	@mkdir -p $(BUILD)/bishamon/logs
-	bash -o pipefail -c '$(1) THREADS=$(THREADS) openroad -no_init -no_splash -exit $(2) 2>&1 \
+	bash -o pipefail -c '$(1) THREADS=$(TOP_THREADS) openroad -no_init -no_splash -exit $(2) 2>&1 \
 	  | tee $(BUILD)/bishamon/logs/$(3).log'
 endef
 
