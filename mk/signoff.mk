@@ -19,8 +19,11 @@ signoff:
 
 signoff-bishamon_bank: $(BUILD)/bishamon_bank/6_final.gds
 signoff-bishamon_frontend: $(BUILD)/bishamon_frontend/6_final.gds
+# The top's run reads every corner's view of each partition, TT included,
+# which nothing else builds: the first whole run from a clean checkout had
+# its top's run stop on the missing TT views (clean sign-off record).
 signoff-bishamon: $(BUILD)/bishamon/6_final.gds signoff-bishamon_bank signoff-bishamon_frontend \
-  $(BUILD)/bishamon/power_sources.checked
+  $(BUILD)/bishamon/power_sources.checked $(TOP_ALL_VIEWS)
 
 # BUMPS
 # The top's sign-off feeds its supplies at the modelled bumps, which
