@@ -1,0 +1,76 @@
+Whole sign-off run from a clean checkout
+=========================================
+
+Run: ``make -j2 THREADS=6 signoff`` on a fresh clone of commit f6597f9, with
+an empty build folder of its own, started 2026-12-26 03:50 UTC. It is the
+first time the whole chain ran in one piece: synthesis of the three levels,
+both partitions to GDS side by side, the top to GDS, ``signoff run`` on each
+level (partitions first), then the project's own checks (flat timing, the
+bus-plan table, utilization, channels, SLVT share, clock-pin slew), the scan
+shift through every chain and the four-state reset simulation.
+
+Its first start stopped at once: under ``make -j2`` the own checks began
+before any layout existed (``own_checks: ERROR no database``). The
+``signoff`` target now runs its parts one after the other (commit f6597f9),
+and the run was started again on that commit.
+
+Partitions
+----------
+
+Both partitions came out byte for byte as the recorded layouts: the front
+end's final netlist, DEF and routed database equal route-3's, and the
+bank's final netlist and DEF equal route-6's, although route-6 had been
+made partly at 8 threads. Their runs gave the recorded verdicts:
+
+::
+
+   SIGNOFF PASS bishamon_frontend: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN bishamon_bank (not signed off): 25 passed; open: ir, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Stage times at 6 threads, with the other partition and other work on the
+machine: bank 88.7 min (detailed route 36.6, ECO 41.4), front end 65.6 min
+(detailed route 48.6). Both GDS were written by 05:20.
+
+Top
+---
+
+At 6 threads the top's global placement came out differently from
+top-route-5, which was made at 8: 4_cts at -82.0 ps of setup at SS
+(top-route-5: +2.0 ps), and after routing +10.5 ps of setup but -34.7 ps
+of hold at FF on 67 endpoints. The place and route stages now run at a
+pinned count (6 for the partitions, 8 for the top) whatever ``THREADS``
+says.
+
+The top's ``signoff run`` then stopped on a missing file in most checks:
+``make signoff`` had not built the partitions' TT views
+(``there is no file build/bishamon_bank/bishamon_bank_TT.lib``), which
+only ``make views-LEVEL`` wrote. The top's run now depends on every
+corner's views.
+
+::
+
+   bishamon_bank        SIGNOFF OPEN
+   bishamon_frontend    SIGNOFF PASS
+   bishamon             SIGNOFF FAIL   (gatesim, size, equiv, rtl, structure, crossings, macros,
+                                        power, ir, corners, parasitics, slack, clocks, electrical,
+                                        sdc, constrained, exceptions: no TT view of the partitions)
+
+What ran of the rest: the top's routing, LVS, grid, placement, bench,
+coverage and mutants checks passed in that run. The own checks stopped at
+flat timing (``flat_timing: ERROR no input file at
+build/signoff/bishamon/parasitics/SS.spef``, since the top's parasitics
+check had not run); the level figures were written. The scan shift passed
+through every chain of both partitions (their tree and final databases) and
+of the assembled top (8 of 8 chains, 44,687 flops, 5,877 cycles at 10 ns),
+and the four-state reset simulation passed (605 edges, reset of 5 edges).
+``make`` ended with an error, as it should on a FAIL.
+
+The whole run took 3 h 21 min (03:50 to 07:12 UTC) with two build jobs at
+6 threads. Its database, logs and reports stay in the machine's cache, not
+in the project.
+
+Changed after it, each by its own commit: the own checks, scan shift and
+reset simulation run after the verdicts (before this run), the place and
+route thread counts are pinned, and the top's run depends on the
+partitions' views of every corner. A whole run on the final state of this
+day's work has not been made.
