@@ -33,7 +33,11 @@ doc/bus_plan.rst). Every miss is listed in signoff/pending.
 
 The RTL is frozen at commit 4174bc9 (doc/plan.rst, RTL freeze). A later RTL
 change needs a reason from a report, a review finding or a failing test, and
-is listed there with it.
+is listed there with it. One is called for and not made: a stronger reset
+gate for the bank's protocol assertions, which a gate simulation of the top
+from one random start stopped on. It was written and tested, but the bank
+rebuilt with it missed setup by 55.5 ps (runs/bank_routing.rst, route-7),
+so it waits for a bank ECO that holds timing on a changed netlist.
 
 ## Targets and measured results
 
@@ -95,14 +99,19 @@ bad-input tests of the project's own scan-shift, flat-timing, bus-plan and
 target scripts, the bank's flow through global placement with the floorplan
 and scan target check, and `signoff run --early` at every level.
 
-`make signoff` rebuilds every level to GDS, runs `signoff run` on each
+`make -j2 signoff` rebuilds every level to GDS, runs `signoff run` on each
 (partitions first) and then the project's own checks: flat timing across the
 levels at SS and FF, the bus-plan table, utilization, channels, SLVT share and
 clock-pin slew (`make own-checks`), the scan shift through every chain of each
 partition and of the assembled top (`make scan-shift`), and the four-state
-reset simulation. It reaches the top's GDS and sign-off verdict; a whole run
-from a clean checkout has not been made in one piece (by its stages' times,
-five to six hours on 8 threads). `make model` runs the Murphi models (outside CI).
+reset simulation. The place and route stages run at 6 threads for the
+partitions and 8 for the top (`PNR_THREADS`, `TOP_THREADS`), the counts
+at which the recorded layouts repeat; `THREADS` sets the other tools. One
+whole run from a clean checkout (commit f6597f9, 3 h 21 min with two build
+jobs) rebuilt both partitions byte for byte and reached every level's GDS
+and verdict; its top, placed at 6 threads, differed from the recorded one,
+and its top's run stopped on missing TT views, since fixed
+(runs/clean_signoff.rst). `make model` runs the Murphi models (outside CI).
 
 Tools the project needs, all used where they are installed: the `signoff`
 command (the project's sign-off), Yosys with read_slang, OpenROAD and
