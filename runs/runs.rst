@@ -248,3 +248,23 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers
      - 15.9% of rows
      - top_route.rst, own_checks_routed.rst
+   * - 2026-12-26 clean
+     - all
+     - whole ``make -j2 THREADS=6 signoff`` from a clean checkout: GDS at every level; bank OPEN, front end PASS, top FAIL (no TT views); scan shift and reset simulation pass; flat timing not run
+     - bank and front end as route-6 and route-3 (byte for byte); top +10.5 (flow, 6 threads)
+     - 0
+     - top -34.7 at FF (67 endpoints, flow)
+     - 0
+     - 0 router markers
+     - n/a
+     - clean_signoff.rst
+   * - 2026-12-26 route-7
+     - bishamon_bank
+     - rebuilt from synthesis with the reset gate and grid change; GDS; not taken
+     - -76.3 after ECO, -55.5 after the polish
+     - -4114.7
+     - -0.3
+     - 0
+     - 0 router markers
+     - 57.1%, SLVT 3.4%; VSS drop 0.559%
+     - bank_routing.rst
