@@ -374,3 +374,37 @@ no extracted parasitics and falls back on the wire-load model
 (906 buffers in 708 nets). With the parasitics source set to the detailed
 routes it crashed in the global router (``getPinGridPositions`` under
 ``makeBufferedNetGroute``). The top has no ECO stage.
+
+Sixth run: repair passes, light gates, wider mesh (top-route-6)
+---------------------------------------------------------------
+
+The top was run again from its floorplan in the main build folder
+(``make build/bishamon/6_final.gds``, 8 threads) on the same partitions as
+top-route-5 (bank route-6, front end route-3), with three changes: the
+global route stage repeats its repair while slew misses remain, the light
+clock gates are ICGx2, and the M8 and M9 mesh is 1.96 um wide. Placement
+came out as in top-route-5 (``3_place`` +64.9 ps). A run of the same flow
+at 6 threads, in the clean run of the same day, had placed differently
+(clean sign-off record), so the top's stages now run at 8 threads.
+
+::
+
+   timing: 4_cts setup at SS, WNS 0.4 ps; hold at FF, WNS 10.0 ps
+   Total          4509316        659980           14.64%             0 /  0 /  0
+   timing: 5_1_grt_before_repair at SS, WNS -39.1 ps, TNS -1242.0 ps, 108 setup violations
+   [INFO RSZ-0038] Inserted 589 buffers in 333 nets.
+   route: repair pass 1, 0 overflow edges and 33 slew misses on the new global routes
+   [INFO RSZ-0038] Inserted 133 buffers in 91 nets.
+   route: repair pass 2, 0 overflow edges and 8 slew misses on the new global routes
+   [INFO RSZ-0038] Inserted 74 buffers in 53 nets.
+   route: repair pass 3, 0 overflow edges and 2 slew misses on the new global routes
+   timing: 5_1_grt at SS, WNS -8.4 ps, TNS -25.4 ps; hold at FF, WNS 8.8 ps
+   north channel over u_bank0     M2/M4/M6      608     559      419     293    352   84.0%
+   route: 0 violations left by the detailed router
+   flow: wrote 5_route.odb after 33.4 min on 8 threads
+   timing: 6_final setup at SS, WNS 2.4 ps; hold at FF, WNS 6.0 ps
+   utilization 16.1% of the rows
+
+The global route stage took 36.8 min with its three passes (20.0 before).
+After extraction the flow's own report has 12 pins over 0.32 ns at SS, up
+to 0.385 ns at ``place8896/A`` (top-route-5: 22 up to 0.616 ns).
