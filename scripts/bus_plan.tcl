@@ -101,8 +101,11 @@ proc wire_shape {net} {
 
 # SEGMENT WALK
 # From a net to the next flop D pins or partition pins, through any
-# combinational cell. Scan inputs and clock-gate enables end nothing, so the
-# scan links and their hold buffers are left out of the segment.
+# combinational cell, 32 cells deep at most. Scan inputs and clock-gate
+# enables end nothing, so the scan links and their hold buffers are left out
+# of the segment. At 8 cells deep, top-route-6's repair passes had put more
+# repeaters than that on an output lane 3 segment, whose walk then found no
+# end.
 proc follow {net depth} {
   set ends {}
   set cells {}
@@ -117,7 +120,7 @@ proc follow {net depth} {
       if {[[$iterm getMTerm] getName] eq "D"} {
         lappend ends [list flop $iterm]
       }
-    } elseif {$depth < 8} {
+    } elseif {$depth < 32} {
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         lassign [follow [$output getNet] [expr {$depth + 1}]] more_ends more_cells more_nets
