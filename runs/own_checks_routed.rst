@@ -1,6 +1,98 @@
 Own checks on routed data
 =========================
 
+Run top-route-6
+---------------
+
+``make own-checks OWN_SOURCE=flow OWN_RUN=top-route-6`` on 2026-12-26, on the
+final layouts of run top-route-6 (the top's sixth run, in the main build
+folder) with the bank's route-6 and the front end's route-3 layouts. The
+bus-plan table from this run is doc/bus_plan.rst. The first attempt stopped
+in the bus-plan walk (``output lane 3: _01874_ reaches no flop and no
+partition pin``): the walk went 8 cells deep, and the repair passes had put
+more repeaters on that segment; it now goes 32 deep.
+
+Verdicts (the target fails on the flat timing miss):
+
+::
+
+   FLAT TIMING FAIL: setup at SS -4.3 ps
+   BUS PLAN PASS
+   PASS utilization_bishamon_bank: starting utilization 50.7%, target 52% +- 2, 56.1% now (6_final)
+   PASS utilization_bishamon_frontend: starting utilization 55.0%, target 55% +- 2, 60.4% now (6_final)
+   NOTE utilization_bishamon: 16.1% of the rows (6_final); the specification states no target for the top
+   PASS channel u_bank0 to u_bank1: 11.718 um, limit 12.0 um
+   PASS channel u_bank1 to u_bank2: 10.800 um, limit 12.0 um
+   PASS channel u_bank2 to u_bank3: 10.800 um, limit 12.0 um
+   PASS channel u_frontend to u_bank0: 11.664 um, limit 12.0 um
+   NOTE slvt_bishamon: 255 of 15459 cells (1.6%), 1.3% of the area, placed once
+   NOTE slvt_bishamon_bank: 843 of 27322 cells (3.1%), 2.1% of the area, placed 4 times
+   NOTE slvt_bishamon_frontend: 820 of 32563 cells (2.5%), 1.4% of the area, placed once
+   PASS slvt: 4447 of 157310 cells of the unit (2.8%, limit 25%), 1.9% of the standard-cell area
+   NOTE clock_slew: no SDC in constraints limits the slew on clock paths (set_max_transition -clock_path), so nothing is measured
+   OWN CHECKS PASS
+
+Flat timing summary:
+
+::
+
+   Flat timing from the flow's final netlists and extracted parasitics, clocks propagated
+   Flat: 157335 cells, every partition instance with its own parasitics. Mean clock arrival +637.8 ps at SS, +400.7 ps at FF.
+   ===============================================  ======  ========================
+   Figure                                           Flat    Top with partition views
+   ===============================================  ======  ========================
+   Setup WNS at SS (ps)                             -4.3    +15.0
+   Setup TNS at SS (ps)                             -7.3    +0.0
+   Setup endpoints failing at SS                    4       0
+   Hold WNS at FF (ps)                              +1.4    +6.0
+   Hold TNS at FF (ps)                              +0.0    +0.0
+   Hold endpoints failing at FF                     0       0
+   Worst setup at the top's own endpoints, SS (ps)  -4.3    +15.0
+   Worst hold at the top's own endpoints, FF (ps)   +10.5   +6.3
+   Setup WNS at FF (ps)                             +108.4  +108.4
+   Hold WNS at SS (ps)                              +13.4   +15.3
+   ===============================================  ======  ========================
+
+   Worst setup paths at SS
+   ==========  ============  ==============================================================
+   Slack (ps)  Startpoint    Endpoint
+   ==========  ============  ==============================================================
+   -4.3        res_ready[2]  u_output_stage.g_lane[2].u_queue.write_index[3]$_SDFFE_PN0P_/D
+   -2.5        res_ready[2]  u_output_stage.g_lane[2].u_queue.read_index[3]$_SDFFE_PN0P_/D
+   -0.4        res_ready[2]  u_output_stage.g_lane[2].u_queue.write_index[2]$_SDFFE_PN0P_/D
+   -0.1        res_ready[2]  u_output_stage.g_lane[2].u_queue.count[3]$_SDFFE_PN0P_/D
+   +4.7        res_ready[0]  res_data[9]$_DFFE_PP_/D
+   +4.8        res_ready[2]  res_data[148]$_DFFE_PP_/D
+   +5.3        res_ready[2]  res_data[132]$_DFFE_PP_/D
+
+Flat setup misses at SS by 4.3 ps on four paths from the input port
+``res_ready[2]`` into lane 2's queue indexes in the output stage, which the
+top timed with the partitions' views meets by 15.0 ps. On the flat path the
+input's launch reference is 680.9 ps of clock network delay and the capture
+register's clock arrives at 556.6 ps; the path also carries a 104 ps hold
+buffer (``hold10395``, HB4xp67) right behind the input buffer. Why the flat
+reference differs from the top's was not worked out; the miss is listed in
+signoff/pending. Every segment of the request, return and output buses has
+positive slack at both corners.
+
+Scan shift through the assembled top, top-route-6
+-------------------------------------------------
+
+``make scan-shift-bishamon`` on top-route-6's final database with the
+partitions' final ones:
+
+::
+
+   chain 0: 5583 flops, 5 partitions, inverted, scan_out 295/295 bits, flops 178656/178656 samples: PASS
+   chain 1: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 2: 5588 flops, 5 partitions, true, scan_out 290/290 bits, flops 178816/178816 samples: PASS
+   chain 3: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 4: 5584 flops, 5 partitions, true, scan_out 294/294 bits, flops 178688/178688 samples: PASS
+   chain 5: 5588 flops, 5 partitions, true, scan_out 290/290 bits, flops 178816/178816 samples: PASS
+   chain 6: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 7: 5589 flops, 5 partitions, inverted, scan_out 289/289 bits, flops 178848/178848 samples: PASS
+   SCAN_SHIFT PASS bishamon: 8 of 8 chains, 44687 flops, 5877 cycles at 10 ns
+
 Run top-route-5
 ---------------
 
