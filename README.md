@@ -13,19 +13,21 @@ with 20 SRAM macros.
 The design is not signed off. The full-size RTL passes its testbench at
 every level with full line and branch coverage, and is frozen. Every level is
 routed to GDS and has a `signoff run` verdict. The front end is SIGNOFF PASS.
-The bank is SIGNOFF OPEN on two listed misses: slew on 7 pins at SS (up to
-0.362 ns against 0.32 ns) and the static drop on VSS (1.018% against 1%). The
-top (run top-route-5) is SIGNOFF OPEN: setup (+21.9 ps) and hold (+2.9 ps)
-are met, its routing, LVS, equivalence and gate simulation pass, and its
-open items are slew on 22 pins, clock-pin slew on 8 output-stage registers
-(60.9 ps against 60 ps at TT), the static drop (VDD 2.31%, VSS 2.11%
-against 2%), M4.W.3 markers at the partitions' RAM pins (a tool row) and the
-bank's own OPEN run. Flat timing across all levels on the routed layouts
-meets setup (+1.5 ps at SS) and hold (+4.3 ps at FF), and every segment of
-the bus plan has positive slack at both corners (runs/own_checks_routed.rst,
+The bank (route-6) is SIGNOFF OPEN on two listed misses: slew on 7 pins at SS
+(up to 0.362 ns against 0.32 ns) and the static drop on VSS (1.018% against
+1%). The top (run top-route-6) is SIGNOFF OPEN: setup (+16.4 ps at SS) and
+hold (+6.0 ps at FF) are met with the partitions' views, its routing, LVS,
+equivalence, clock-pin slew and VSS drop pass, and its open items are slew
+on 12 pins (up to 0.385 ns), the VDD drop (2.017% against 2%), the gate
+simulation from one random start (the bank assertion's reset gate, an RTL
+change called for and not made), M4.W.3 markers at the partitions' RAM pins
+(a tool row) and the bank's own OPEN run. Flat timing across all levels on
+the routed layouts meets hold (+1.4 ps at FF) but misses setup by 4.3 ps at
+SS on four input-port paths into the output stage, and every segment of the
+bus plan has positive slack at both corners (runs/own_checks_routed.rst,
 doc/bus_plan.rst). Every miss is listed in signoff/pending.
 
-![Routed top level (top-route-5): front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_6_final.png)
+![Routed top level (top-route-6): front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_6_final.png)
 
 ![Routed bank partition: four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
 
@@ -44,7 +46,7 @@ so it waits for a bank ECO that holds timing on a changed netlist.
 The RTL of these figures is that of the freeze commit 4174bc9. Sign-off
 figures are from the runs with `--record` whose figures stand in
 runs/signoff.csv: the front end's route-3 routing, the bank's route-6
-database and the top's top-route-5 layout. Each row names the run or record
+database and the top's top-route-6 layout. Each row names the run or record
 that made it.
 
 | Target | Specification | Measured | Run |
@@ -56,27 +58,27 @@ that made it.
 | Bank cells (synthesis) | about 24,000 | 24,994 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
 | Front-end cells (synthesis) | about 18,000 | 29,320 | `make synth-bishamon_frontend` |
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
-| Setup at SS, routed and extracted, top (partition views) | no negative slack | +21.9 ps | sign-off slack, top-route-5 |
+| Setup at SS, routed and extracted, top (partition views) | no negative slack | +16.4 ps | sign-off slack, top-route-6 |
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | runs/own_checks_placed.rst |
 | Long leg aspect | about 3.5:1 | 2.7:1 (missed) | doc/floorplan.rst |
 | Setup at SS, routed and extracted, bank | no negative slack | +10.5 ps | sign-off slack, route-6 |
 | Setup at SS, routed and extracted, front end | no negative slack | +2.7 ps | sign-off slack, route-3 |
-| Hold, routed, bank / front end / top | no negative slack | +4.0 ps / +6.9 ps / +2.9 ps | sign-off slack, route-6 / route-3 / top-route-5 |
+| Hold, routed, bank / front end / top | no negative slack | +4.0 ps / +6.9 ps / +6.0 ps | sign-off slack, route-6 / route-3 / top-route-6 |
 | Register clock skew at SS, partitions | about 30 ps aim | 46 ps bank, 60 ps front end (missed) | `6_final` register latency |
 | Clock-pin slew at TT | at most 60 ps | met in both partitions | sign-off clocks |
-| Slew, bank / top | at most 0.32 ns | 7 pins up to 0.362 ns / 22 pins up to 0.616 ns at SS (missed) | sign-off electrical, route-6 / top-route-5 |
+| Slew, bank / top | at most 0.32 ns | 7 pins up to 0.362 ns / 12 pins up to 0.385 ns at SS (missed) | sign-off electrical, route-6 / top-route-6 |
 | IR drop inside the partitions | 1% of the 3% share | front end passes; bank VSS 1.018% (missed) | sign-off ir |
-| IR drop at the top | 2% of the 3% share | VDD 2.31%, VSS 2.11% (missed) | sign-off ir, top-route-5 |
-| Global route, partitions / top | no overflow | 0 / 0 | runs/bank_routing.rst, runs/top_route.rst (top-route-5) |
-| Bus crossings past `u_bank0` | at most 70% of derated tracks | north channel 85% (missed), band 3%, south channel 57% | top-route-5 crossing report |
+| IR drop at the top | 2% of the 3% share | VDD 2.017% (missed), VSS 1.885% | sign-off ir, top-route-6; runs/top_ir.rst |
+| Global route, partitions / top | no overflow | 0 / 0 | runs/bank_routing.rst, runs/top_route.rst (top-route-6) |
+| Bus crossings past `u_bank0` | at most 70% of derated tracks | north channel 84% (missed), band 2%, south channel 57% | top-route-6 crossing report |
 | DRC, LVS (metal trace), both partitions | clean | clean | sign-off drc, lvs, routing |
 | DRC, LVS, routing, top | clean | LVS and routing clean; M4.W.3 at the partitions' RAM pins (tool row) | sign-off, top-route-5 |
-| Clock-pin slew at TT, top | at most 60 ps | 60.9 ps on 8 of 3,782 pins (missed) | sign-off clocks, top-route-5 |
-| SLVT share | at most 25% of cells | unit 2.8% (bank 3.1%, front end 2.5%) | runs/own_checks_routed.rst, top-route-5 |
+| Clock-pin slew at TT, top | at most 60 ps | 50.0 ps | sign-off clocks, top-route-6 |
+| SLVT share | at most 25% of cells | unit 2.8% (bank 3.1%, front end 2.5%) | runs/own_checks_routed.rst, top-route-6 |
 | Utilization after routing, bank / front end | (starting figure only) | 56.1% / 60.4% | `6_final` area report |
-| Flat timing at SS / FF, all levels | no negative slack | setup +1.5 ps at SS, hold +4.3 ps at FF | runs/own_checks_routed.rst, top-route-5 |
-| Bus-plan table, every station segment | positive slack at both corners | all positive (routed), the hops into the partitions too | doc/bus_plan.rst, top-route-5 |
+| Flat timing at SS / FF, all levels | no negative slack | setup -4.3 ps at SS (missed, 4 input-port paths), hold +1.4 ps at FF | runs/own_checks_routed.rst, top-route-6 |
+| Bus-plan table, every station segment | positive slack at both corners | all positive (routed), the hops into the partitions too | doc/bus_plan.rst, top-route-6 |
 | Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops | runs/own_checks_routed.rst |
 | Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on listed misses | runs/top_signoff.rst, top-route-5 |
 
