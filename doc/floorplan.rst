@@ -247,7 +247,8 @@ channel took 342 against its budget of 293, and 55 edges of overflow
 remained beside the channel between ``u_bank0`` and ``u_bank1``. With the
 stations moved (Stations), top-route-5 routes with no overflow, but the
 band carries 16 nets and the north channel 355, 85% of its derated tracks
-against the 70% budget; the south channel carries 287. The router halves M6
+against the 70% budget; the south channel carries 287. Top-route-6 is much
+the same: band 11, north channel 352 (84%), south channel 290. The router halves M6
 over the bank's M5 obstruction, and so prefers the channel (top routing
 record, third run). The budgets are therefore not met by the router, and the
 miss is listed.
