@@ -268,3 +268,13 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers
      - 57.1%, SLVT 3.4%; VSS drop 0.559%
      - bank_routing.rst
+   * - 2026-12-26 top-route-6
+     - bishamon
+     - GDS; sign-off OPEN (recorded, see top_signoff.rst); bus plan passes, flat setup misses by 4.3 ps
+     - +2.4 (flow), +16.4 with views (sign-off), -4.3 flat (own checks)
+     - 0
+     - +6.0 (flow and sign-off), +1.4 flat
+     - 0
+     - 0 router markers
+     - 16.1% of rows
+     - top_route.rst, top_signoff.rst, own_checks_routed.rst

@@ -63,3 +63,12 @@ What follows
   with each partition's current spread over its straps would judge the
   top's grid itself; the project has none yet, so the top's ``ir`` rows stay
   design misses with this explanation, not tool rows.
+
+Result in top-route-6
+---------------------
+
+With the mesh at 1.96 um (and the top otherwise rebuilt from its floorplan
+on the same partitions), the top's sign-off reads VDD 2.017% (14.1 mV at
+``u_bank0``, the same node) and VSS 1.885% (13.2 mV at ``u_bank1``): 2.1 mV
+and 1.6 mV less than top-route-5, more than the 1.1 mV that the halved-mesh
+run above suggested for this width. VDD is 0.1 mV over its 2%.

@@ -1,6 +1,96 @@
 Top-level sign-off
 ==================
 
+Run top-route-6
+---------------
+
+``signoff run signoff/bishamon.toml -j 8 --record`` on 2026-12-26, on the
+layout of run top-route-6 (main build folder) with the partitions' final
+files: the bank's route-6 layout and the front end's route-3 routing.
+Verdict: SIGNOFF OPEN. Setup at SS +16.4 ps and hold at FF +6.0 ps with the
+partitions timed by their views; routing, LVS, equivalence, structure,
+clock-pin slew (50.0 ps at TT, was 60.9 ps) and the VSS drop (1.885%, was
+2.11%) pass. Open, each with its row in signoff/pending: slew on 12 pins at
+SS (22 before), the VDD drop (2.017% against 2%, 2.31% before; runs/top_ir.rst
+on what that figure is made of), the gate simulation from one of its random
+starts (the bank assertion's reset gate), the M4.W.3 markers inside the
+partitions (a tool row, 16,591) and levels, because the bank's own run is
+OPEN.
+
+Before it, ``--only electrical,clocks,slack`` and ``--only ir`` runs (in
+folders of their own) showed that the clock-slew and VSS rows of top-route-5
+had nothing left under them; those rows were removed. A first full run was
+stopped after its gate simulation failed from the random start seed2 on the
+bank's result-queue credit assertion, a failure with no row then; top-route-5's
+starts had not hit it. The row was added, with the reason, and the run made
+again.
+
+The items:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  crossings    2 of 2 items passed, 54 s
+   PASS  grid         7 of 7 items passed, 72 s
+   PASS  equiv        6 of 6 items passed, 110 s
+   PASS  bench        15 of 15 items passed, 175 s
+   PASS  rtl          6 of 6 items passed, 245 s
+   PASS  parasitics   3 of 3 items passed, 275 s
+   PASS  coverage     3 of 3 items passed, 275 s
+   OPEN  electrical   7 of 13 items passed, 292 s
+   PASS  slack        30 of 30 items passed, 293 s
+   PASS  corners      11 of 11 items passed, 297 s
+   PASS  power        3 of 3 items passed, 312 s
+   OPEN  gatesim      12 of 24 items passed, 312 s
+   PASS  routing      6 of 6 items passed, 369 s
+   PASS  macros       11 of 11 items passed, 406 s
+   PASS  exceptions   3 of 3 items passed, 430 s
+   PASS  clocks       10 of 10 items passed, 431 s
+   PASS  constrained  19 of 19 items passed, 431 s
+   PASS  sdc          20 of 20 items passed, 457 s
+   OPEN  ir           1 of 2 items passed, 522 s
+   PASS  mutants      2 of 2 items passed, 818 s
+   PASS  lvs          7 of 7 items passed, 831 s
+   OPEN  drc          3 of 4 items passed, 1897 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+The failing items, without their pending text:
+
+::
+
+   fail slew/func/SS: 12 pins over; worst place8896/A 0.385 ns (at most 0.32), ret_data_station0[130]$_DFF_P_/D 0.3692 ns (at most 0.32)
+   fail slew/func/TT: 7 pins over; worst place8896/A 0.3523 ns (at most 0.32), wire11991/A 0.3497 ns (at most 0.32)
+   fail slew/func/FF: 5 pins over; worst wire11991/A 0.3488 ns (at most 0.32), place8896/A 0.3349 ns (at most 0.32)
+   fail slew/shift/SS: 12 pins over; worst place8896/A 0.385 ns (at most 0.32), ret_data_station0[130]$_DFF_P_/D 0.3692 ns (at most 0.32)
+   fail slew/shift/TT: 7 pins over; worst place8896/A 0.3523 ns (at most 0.32), wire11991/A 0.3497 ns (at most 0.32)
+   fail slew/shift/FF: 5 pins over; worst wire11991/A 0.3488 ns (at most 0.32), place8896/A 0.3349 ns (at most 0.32)
+   fail final/test=workload,seed=1: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/s
+   fail final/test=random,seed=2: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/sig
+   fail final/test=latency,seed=3: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/si
+   fail final/test=insert_interval,seed=4: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/
+   fail final/test=mixed,seed=5: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/sign
+   fail final/test=mixed,seed=6: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/sign
+   fail final/test=clear_race,seed=7: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build
+   fail final/test=reorder_full,seed=8: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/bui
+   fail final/test=reset,seed=9: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/sign
+   fail final/test=reset,seed=10: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/sig
+   fail final/test=versions,seed=11: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/
+   fail final/test=stall,seed=12: fails from seed2: %Error: bank_result_queue.sv:157: Assertion failed in bishamon_tb.dut.u_u_bank0.u_result_queue: bank return credit above the queue depth; see /var/cache/bishamon/build/sig
+   fail drop/VDD: 2.0166 % (at most 2), 14.1 mV at u_bank0 (184.005, 61.122)
+   fail rule/M4.W.3: 16591 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (264.17, 407.76) in bishamon, (264.38, 407.76) in bishamon, (265.25, 407.76) in bishamon and 16588 more; stock bl
+   fail bishamon_bank: build/signoff/bishamon_bank/report.json says OPEN
+   SIGNOFF OPEN bishamon (not signed off): 24 passed; open: gatesim, ir, drc, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
 Run top-route-5
 ---------------
 

@@ -73,14 +73,14 @@ that made it.
 | Global route, partitions / top | no overflow | 0 / 0 | runs/bank_routing.rst, runs/top_route.rst (top-route-6) |
 | Bus crossings past `u_bank0` | at most 70% of derated tracks | north channel 84% (missed), band 2%, south channel 57% | top-route-6 crossing report |
 | DRC, LVS (metal trace), both partitions | clean | clean | sign-off drc, lvs, routing |
-| DRC, LVS, routing, top | clean | LVS and routing clean; M4.W.3 at the partitions' RAM pins (tool row) | sign-off, top-route-5 |
+| DRC, LVS, routing, top | clean | LVS and routing clean; M4.W.3 at the partitions' RAM pins (tool row) | sign-off, top-route-6 |
 | Clock-pin slew at TT, top | at most 60 ps | 50.0 ps | sign-off clocks, top-route-6 |
 | SLVT share | at most 25% of cells | unit 2.8% (bank 3.1%, front end 2.5%) | runs/own_checks_routed.rst, top-route-6 |
 | Utilization after routing, bank / front end | (starting figure only) | 56.1% / 60.4% | `6_final` area report |
 | Flat timing at SS / FF, all levels | no negative slack | setup -4.3 ps at SS (missed, 4 input-port paths), hold +1.4 ps at FF | runs/own_checks_routed.rst, top-route-6 |
 | Bus-plan table, every station segment | positive slack at both corners | all positive (routed), the hops into the partitions too | doc/bus_plan.rst, top-route-6 |
-| Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops | runs/own_checks_routed.rst |
-| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on listed misses | runs/top_signoff.rst, top-route-5 |
+| Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops | runs/own_checks_routed.rst, top-route-6 |
+| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on listed misses | runs/top_signoff.rst, top-route-6 |
 
 ## Layout
 
