@@ -48,3 +48,7 @@ max = 20
 [[goal]]
 figure = "bench_insert_interval_cycles"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 175000
