@@ -35,6 +35,7 @@
       "rtl/bank/bank_compare.sv",
       "rtl/bank/bank_input_queue.sv",
       "rtl/bank/bank_issue.sv",
+      "rtl/bank/bank_reset_seen.sv",
       "rtl/bank/bank_newest_tree.sv",
       "rtl/bank/bank_result_queue.sv",
       "rtl/bank/bank_slot_choice.sv",

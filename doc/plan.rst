@@ -371,30 +371,24 @@ its runs (``signoff run --only gatesim``).
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, and is listed in this section with that reason and its commit.
 
-Changes called for since the freeze, not yet made:
+Changes since the freeze:
 
-* The bank's protocol assertions need a stronger reset gate. In the top's
-  gate simulation (sign-off of run top-route-3) every test from one of the
-  three random starts stops at 2 ns on the result queue's credit assertion
-  in ``u_bank2``: at the top the bank's reset input comes through the top's
-  pin register and two reset stations, which start random, so the bank's
-  reset register can read low once and then high before the real reset
-  arrives, and "reset seen" is set on that. The gate should need
-  ``rst_n_q`` low on ``RESET_STAGES + 1`` consecutive edges, since the
-  ``RESET_STAGES`` registers between ``rst_n`` and ``rst_n_q`` give at most
-  that many random low samples before the real reset. Such a gate (a unit
-  of its own used by the input queue, the result queue and the forwarding
-  buffer) was written and passed the bank's bench and coverage (100% of
-  lines and branches), but it was taken out again with the bank's rebuild
-  (bank routing record, route-7): the change adds no function, yet the
-  bank's synthesis gave 24,999 cells against 24,994, and the rebuilt bank
-  came out of its ECO at -76.3 ps of setup at SS (-55.5 ps after the
-  threshold polish) against route-6's +10.5 ps. The same gate written
-  inline in the three units gave 24,984 cells. With the one-register gate
-  kept for synthesis under ``ifdef SYNTHESIS`` the synthesized netlist
-  stayed byte for byte route-6's and the top's gate simulation of
-  top-route-6 passed from every start, but sign-off's design check refuses
-  RTL that reads differently for one tool, assertions aside
-  (``rtl/tool_switches``), and the gate's register is more than an
-  assertion, so that form was not taken either. The change waits for a
-  bank flow whose ECO holds timing on a changed netlist.
+* The bank's protocol assertions wait for a stronger reset gate
+  (``bank_reset_seen``, used by the input queue, the result queue and the
+  forwarding buffer). Reason: in the top's gate simulation (sign-off of run
+  top-route-3, and again of top-route-6 from the random start seed2) every
+  test stopped on the result queue's credit assertion before the real reset
+  had reached the bank. At the top the bank's reset input comes through the
+  top's pin register and two reset stations, which start random, so the
+  bank's reset register could read low once and then high, and the old
+  one-register gate was set on that. The new gate needs ``rst_n_q`` low on
+  ``RESET_STAGES + 1`` consecutive edges, since the ``RESET_STAGES``
+  registers between ``rst_n`` and ``rst_n_q`` give at most that many random
+  low samples before the real reset. It adds no function. The bank's
+  synthesis gives 24,999 cells against 24,994. It passed the bank's bench
+  and coverage (100% of lines and branches) when it was first written, and
+  it was held back until the bank's flow held setup through the detailed
+  route on a changed netlist (bank routing record, route-7 and route-8).
+  A form kept from synthesis under ``ifdef SYNTHESIS`` was refused by
+  sign-off's design check (``rtl/tool_switches``), so the gate is plain RTL
+  that every tool reads alike.

@@ -15,3 +15,6 @@ set leaf_gates {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}     ;# ICGx3 has the output
 set tap_delay_cell BUFx2_ASAP7_75t_L
 set tap_tolerance 10                ;# ps at SS
 set tap_passes 3
+# Leaves on one tap spread up to 30 ps at SS in route-6's tree, which set
+# most of its 44 ps of register skew.
+set leaf_passes 1

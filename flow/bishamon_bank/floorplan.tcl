@@ -46,3 +46,54 @@ if {$x2 - ($x1 + $ram_width) < 2 * $macro_halo - 1e-6} {
 # the lower part of the row. Above that, M6 is the band where the top crosses.
 set row_bottom [expr {$ram_y - $macro_halo}]
 set band_bottom [expr {$row_bottom + $bank_m6_height}]
+
+# NEWEST-VERSION TREE
+# Slots 0 and 1 are read in the west channel and slots 2 and 3 in the east
+# one, so the tree compares across the middle RAM pair. Left to global
+# placement, its logic sat in both channels and its worst paths crossed the
+# pair three times (route-6: two hops of about 64 ps of wire each). The tree's
+# whole cone, back to the registers that feed it, and the result queue's input
+# register are held in a region under the middle pair, where the two channels
+# meet, so that each path crosses once. Other cells may share the region.
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+set tree_x0 [expr {round($x1 * $um)}]
+set tree_x1 [expr {round(($x2 + $ram_width) * $um)}]
+set tree_y1 [expr {round($row_bottom * $um)}]
+set tree_y0 [expr {round(($row_bottom - $tree_region_height) * $um)}]
+set tree_region [odb::dbRegion_create $block newest_tree]
+$tree_region setRegionType INCLUSIVE
+odb::dbBox_create $tree_region $tree_x0 $tree_y0 $tree_x1 $tree_y1
+set tree_group [odb::dbGroup_create $tree_region newest_tree]
+
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[string match u_result_queue.tree_data* [$inst getName]]} {
+    $tree_group addInst $inst
+    lappend frontier $inst
+  }
+}
+if {[llength $frontier] == 0} {
+  error "floorplan: no u_result_queue.tree_data registers for the tree region"
+}
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach input [$inst getITerms] {
+      set net [$input getNet]
+      if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach output [$net getITerms] {
+        set driver [$output getInst]
+        if {![$output isOutputSignal] || [$driver getGroup] ne "NULL"} continue
+        set master [$driver getMaster]
+        if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
+        $tree_group addInst $driver
+        lappend next $driver
+      }
+    }
+  }
+  set frontier $next
+}
+puts [format "floorplan: %d cells of the newest-version tree held in %.3f to %.3f x %.3f to %.3f um" \
+  [llength [$tree_group getInsts]] [expr {$tree_x0 / double($um)}] [expr {$tree_x1 / double($um)}] \
+  [expr {$tree_y0 / double($um)}] [expr {$tree_y1 / double($um)}]]

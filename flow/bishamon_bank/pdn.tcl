@@ -1,6 +1,14 @@
 source flow/lib/pdn.tcl
 
-partition_grid $strap_pitch $ram_master $macro_halo
+# ROW UNDER THE RAMS
+# The bank's RAM row stands on a row of cells whose top edge, a VSS rail, runs
+# along the RAMs' halo. With the core grid kept off the full halo, that rail had
+# no via to M5 and was fed along its M1 and M2 from the ends: sign-off read
+# 1.018% of VSS drop at a buffer in the middle of it (bank route-6). With the
+# grid kept 0.864 um closer, as at the top's partitions, the straps reach it.
+# The grid's halo is the only use that partition_grid makes of its third
+# argument; the placement halo stays the macro halo.
+partition_grid $strap_pitch $ram_master [expr {$macro_halo - 0.864}]
 
 # BAND
 # The top crosses the long-leg banks on M6 over the RAM row, so no bank signal

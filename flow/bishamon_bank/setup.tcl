@@ -8,6 +8,7 @@ set ram_arrangement north_row
 set ram_orientations {MY R0 MY R0}  ;# slot 0 to 3, west to east, edge to edge
 set min_ram_channel 19.98         ;# pin channel inside each pair, at least
 set macro_halo 2.16
+set tree_region_height 8.64      ;# um under the RAM halo, for the newest-version tree
 set tap_distance 25
 
 # PINS
@@ -27,6 +28,13 @@ set cap_margin 10
 set setup_margin 0
 
 # ROUTING
+# Endpoint slack moved by 11.6 ps (sd) from the global to the detailed route
+# of route-6, with a tail to -54 ps, so setup is repaired on the global routes
+# with that margin.
+set route_setup_margin 30           ;# ps at SS, repair on global routes
+# Long nets between the pin channels came out of the detailed route with 14%
+# to 24% more capacitance than their global routes at the 90th percentile.
+set route_slew_margin 30            ;# percent, repair on global routes
 set max_routing_layer M6
 set band_layer M6
 

@@ -9,3 +9,4 @@ set leaf_gates {ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L}     ;# ICGx3 has the output
 set tap_delay_cell BUFx2_ASAP7_75t_L
 set tap_tolerance 10                ;# ps at SS
 set tap_passes 3
+set leaf_passes 0

@@ -27,6 +27,8 @@ set cap_margin 10
 set setup_margin 0
 
 # ROUTING
+set route_setup_margin 0            ;# ps at SS, repair on global routes
+set route_slew_margin 10            ;# percent, repair on global routes
 set max_routing_layer M6
 
 # CLOCK TREE

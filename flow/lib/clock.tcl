@@ -185,6 +185,44 @@ proc balance_clock_taps {delay_cell tolerance} {
   return [list [dict size $means] $inserted [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]]
 }
 
+# LEAF BALANCING
+# The leaf drivers under one tap differ in load and wire, so their registers
+# can spread by some tens of ps under a balanced tap. A leaf driver whose
+# registers arrive more than the tolerance ahead of the latest leaf on its
+# tap gets a delay buffer in front of it.
+proc balance_clock_leaves {delay_cell tolerance} {
+  set arrival [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set arrival [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  set leaves [dict create]
+  foreach driver [leaf_drivers] {
+    lassign $driver inst input output
+    set values {}
+    foreach load [clock_loads [[$inst findITerm $output] getNet]] {
+      if {[dict exists $arrival $load]} {
+        lappend values [dict get $arrival $load]
+      }
+    }
+    if {[llength $values]} {
+      set tap [[[$inst findITerm $input] getNet] getName]
+      dict lappend leaves $tap [list $inst $input [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
+  set inserted 0
+  dict for {tap entries} $leaves {
+    set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]]
+    foreach entry $entries {
+      lassign $entry inst input mean
+      if {$latest - $mean <= $tolerance} continue
+      insert_buffer -buffer_cell $delay_cell -net $tap -load_pins [list "[$inst getName]/$input"] \
+        -buffer_name clkbuf_leaf_delay -net_name clknet_leaf_delay
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
 # REPORTS
 # Latency at the register clock pins, late at SS and early at FF, with the RAM
 # clock pins apart.

@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
   set location [$inst getLocation]
   set orient [$inst getOrient]
+  set group [$inst getGroup]
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -45,6 +46,9 @@ foreach inst [$block getInsts] {
   }
   [$scan findITerm SE] connect $enable_net
   [$scan findITerm SI] connect [dict get $pins QN]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   if {$status ne "NONE"} {
     $scan setOrient $orient
     $scan setLocation {*}$location

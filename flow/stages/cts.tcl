@@ -40,6 +40,15 @@ for {set pass 1} {$pass <= $tap_passes} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Leaves are balanced under their taps once the taps are, since a delay
+# buffer in front of a leaf would otherwise count as a tap of its own.
+for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
+  set inserted [balance_clock_leaves $tap_delay_cell $tap_tolerance]
+  puts [format "clock: leaf pass %d, %d delay buffers" $pass $inserted]
+  detailed_placement
+  estimate_parasitics -placement
+}
 global_connect
 
 # SCAN CHAINS

@@ -31,9 +31,9 @@ report_stage_timing 5_1_grt_before_repair 10
 # free as after the tree. Cells that move are routed again incrementally.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
 unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]

@@ -136,13 +136,15 @@ module forward_buffer
   end
 
   // ISSUE PROTOCOL
-  // The checks start once reset has been seen: from random register contents,
-  // as in a gate simulation, the reset register alone can read high before
-  // reset has reached the state.
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n_q) reset_seen <= 1'b1;
-  end
+  // The checks start once the real reset has been seen (bank_reset_seen): from
+  // random register contents, as in a gate simulation, the reset register
+  // alone can read high before reset has reached the state.
+  logic reset_seen;
+  bank_reset_seen u_reset_seen (
+    .clk     (clk),
+    .rst_n_q (rst_n_q),
+    .seen    (reset_seen)
+  );
   always @(posedge clk) begin
     if (reset_seen && rst_n_q && !clear) begin
       assert (!(enter && |(entry_valid & write_slot))) else $error("forwarding buffer overflow");
