@@ -73,10 +73,10 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/5_route.odb $(call stamp,flow/stages/fi
 
 # The abstract LEF comes with the SS view. Views are written from the final
 # database and its SPEF.
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.gds $(call stamp,flow/stages/abstract.tcl)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_final.gds $(call stamp,flow/stages/views.tcl)
 	@mkdir -p $(BUILD)/$(1)/logs
 	bash -o pipefail -c 'CORNER=$$* LEVEL=$(1) THREADS=$(PNR_THREADS) openroad -no_init -no_splash -exit \
-	  flow/stages/abstract.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_views_$$*.log'
+	  flow/stages/views.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_views_$$*.log'
 
 check-targets-$(1): $(BUILD)/$(1)/$(TARGET_STAGE).odb
 	LEVEL=$(1) DATABASE=$$< THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/check_targets.tcl
