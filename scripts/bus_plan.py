@@ -4,10 +4,14 @@ import sys
 import textwrap
 from pathlib import Path
 
+from doc_tables import Unusable, read_rows, table
+
 GEOMETRY_KEYS = ("bus", "channel", "segment", "from", "to", "stations", "bits", "length_max_um",
                  "length_mean_um", "wires", "layers", "repeaters", "repeaters_per_bit", "logic_cells",
                  "start_pins", "end_pins", "end_kind")
 SLACK_KEYS = ("bus", "channel", "segment", "setup_ps", "hold_ps")
+CORNERS = ("SS", "FF")
+CHECKS = tuple((check, corner) for corner in CORNERS for check in ("setup", "hold"))
 BUSES = (
     ("request", "Request bus", "from the front end to each bank"),
     ("return", "Return bus", "from each bank to the front end"),
@@ -18,27 +22,6 @@ SOURCES = {
     "flow": "the flow's final layouts with extracted parasitics",
     "placed": "the placed databases with placement-estimated parasitics and ideal clocks",
 }
-
-
-class Unusable(Exception):
-    pass
-
-
-def read_rows(path, keys):
-    if not path.exists():
-        raise Unusable(f"no {path}")
-    lines = path.read_text().splitlines()
-    if not lines or tuple(lines[0].split("\t")) != keys:
-        raise Unusable(f"{path}: the header is not {' '.join(keys)}")
-    rows = []
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        if len(fields) != len(keys):
-            raise Unusable(f"{path}:{number}: unparsed line {line[:80]!r}")
-        rows.append(dict(zip(keys, fields)))
-    if not rows:
-        raise Unusable(f"{path} lists no segment")
-    return rows
 
 
 def read_summary(path):
@@ -61,15 +44,6 @@ def slack(value, where):
         raise Unusable(f"{where}: no slack ({value})")
 
 
-def table(header, rows):
-    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    return lines
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("segments", type=Path)
@@ -81,22 +55,24 @@ def main():
 
     try:
         geometry = read_rows(arguments.segments, GEOMETRY_KEYS)
-        setup = read_rows(arguments.timing / "flat_SS" / "segments.tsv", SLACK_KEYS)
-        hold = read_rows(arguments.timing / "flat_FF" / "segments.tsv", SLACK_KEYS)
-        summaries = [read_summary(arguments.timing / f"flat_{corner}" / "summary.tsv") for corner in ("SS", "FF")]
-        if len(geometry) != len(setup) or len(geometry) != len(hold):
-            raise Unusable(f"{len(geometry)} segments in the database, {len(setup)} timed at SS, {len(hold)} at FF")
+        timed = {corner: read_rows(arguments.timing / f"flat_{corner}" / "segments.tsv", SLACK_KEYS)
+                 for corner in CORNERS}
+        summaries = [read_summary(arguments.timing / f"flat_{corner}" / "summary.tsv") for corner in CORNERS]
+        if any(len(geometry) != len(timed[corner]) for corner in CORNERS):
+            raise Unusable(f"{len(geometry)} segments in the database, "
+                           + ", ".join(f"{len(timed[corner])} timed at {corner}" for corner in CORNERS))
         rows = []
-        for shape, early, late in zip(geometry, setup, hold):
+        for index, shape in enumerate(geometry):
             key = tuple(shape[name] for name in ("bus", "channel", "segment"))
-            for timed in (early, late):
-                if tuple(timed[name] for name in ("bus", "channel", "segment")) != key:
+            for corner in CORNERS:
+                if tuple(timed[corner][index][name] for name in ("bus", "channel", "segment")) != key:
                     raise Unusable(f"the timed segments are not those of the database at {' '.join(key)}")
             if int(shape["stations"]) < 1:
                 raise Unusable(f"{shape['bus']} {shape['channel']} has no station")
             where = f"{shape['bus']} {shape['channel']} segment {shape['segment']}"
-            rows.append(dict(shape, setup=slack(early["setup_ps"], where + " at SS"),
-                             hold=slack(late["hold_ps"], where + " at FF")))
+            slacks = {(check, corner): slack(timed[corner][index][f"{check}_ps"], f"{where} at {corner}")
+                      for corner in CORNERS for check in ("setup", "hold")}
+            rows.append(dict(shape, slacks=slacks))
         sources = {summary["source"] for summary in summaries}
         if len(sources) != 1 or next(iter(sources)) not in SOURCES:
             raise Unusable(f"the flat sessions read {', '.join(sorted(sources))}")
@@ -118,21 +94,20 @@ def main():
             body.append((row["channel"].capitalize(), f"{row['from']} to {row['to']}", row["bits"],
                          f"{float(row['length_max_um']):.0f} / {float(row['length_mean_um']):.0f}",
                          row["layers"].replace(",", " ") or "not routed", row["repeaters"], row["stations"],
-                         f"{row['setup']:+.1f}", f"{row['hold']:+.1f}"))
+                         *(f"{row['slacks'][key]:+.1f}" for key in CHECKS)))
         lines += [title, "-" * len(title), "", f"The {title.lower()} runs {direction}.", ""]
         lines += table(("Channel", "Segment", "Bits", "Length (um)", "Layers", "Repeaters", "Stations",
-                        "Setup SS (ps)", "Hold FF (ps)"), body)
-        lines.append("")
+                        *(f"{check.capitalize()} {corner} (ps)" for check, corner in CHECKS)), body)
 
     # EVERY SEGMENT BETWEEN TWO STATIONS
     misses = [f"{row['bus']} {row['channel']} {row['from']} to {row['to']}"
               for row in rows if row["from"].startswith("station") and row["to"].startswith("station")
-              and (row["setup"] <= 0 or row["hold"] <= 0)]
+              and min(row["slacks"].values()) <= 0]
     others = [f"{row['bus']} {row['channel']} {row['from']} to {row['to']}"
-              for row in rows if (row["setup"] < 0 or row["hold"] < 0)]
+              for row in rows if min(row["slacks"].values()) < 0]
 
     notes = [f"Inputs: {SOURCES[source]}. Lengths are the {lengths}, longest bit and mean over the bits.",
-             f"Clocks {summaries[0]['clocks']}. Setup at SS, hold at FF, worst path through each segment.", ""]
+             f"Clocks {summaries[0]['clocks']}. Setup and hold at SS and at FF, worst path through each segment.", ""]
     verdict = "BUS PLAN PASS" if not misses else "BUS PLAN FAIL: " + ", ".join(misses)
     report = "\n".join(notes + lines + [f"Segments with negative slack: {', '.join(others) or 'none'}", verdict]) + "\n"
     arguments.report.write_text(report)
@@ -152,7 +127,7 @@ def main():
             + f". Lengths are the {lengths}, given as the longest bit "
             "and the mean over the bits. Repeaters are the buffers and inverters of the segment over all its "
             "bits. They include the inverter behind each station flop, because the scan flops have only an "
-            "inverted output. Setup slack is at SS and hold slack at FF, with the top's functional "
+            "inverted output. Setup and hold slack are given at SS and at FF, with the top's functional "
             "constraints, the 5% derates and 10% on the RAMs.",
             "Every segment between two stations must have positive slack at both corners.",
         ]

@@ -330,6 +330,62 @@ if {[catch {
     close $result
   }
 
+  # PARTITION PORTS
+  # Worst slack through each port of each partition, for the port budgets:
+  # that of the port net's leaf loads inside the partition for an input, and
+  # outside it for an output, where another partition's input port is
+  # followed inside. Every path to those loads passes the port, and a pin's
+  # slack needs no search of its own. Clock ports are left out, and loads
+  # held constant by case analysis are untimed.
+  proc inside_loads {pin} {
+    get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]] -filter "direction == input && is_hierarchical == 0"
+  }
+  proc outside_loads {pin} {
+    set loads {}
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {[get_property $other is_hierarchical]} {
+        lappend loads {*}[inside_loads $other]
+      } else {
+        lappend loads $other
+      }
+    }
+    return $loads
+  }
+  set port_count 0
+  file delete $out_dir/ports.tsv
+  if {$view eq "flat"} {
+    set result [open $out_dir/ports.tsv w]
+    puts $result [join {instance port direction setup_ps hold_ps} \t]
+    foreach {inst master} $partitions {
+      set buses {}
+      foreach pin [get_pins -of_objects [get_cells $inst]] {
+        set direction [get_property $pin direction]
+        if {$direction ni {input output}} continue
+        set loads [expr {$direction eq "input" ? [inside_loads $pin] : [outside_loads $pin]}]
+        if {[llength $loads] && [sta::is_clock [lindex $loads 0]]} continue
+        regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $inst/] end] {} bus
+        dict set directions $bus $direction
+        dict lappend buses $bus {*}$loads
+      }
+      foreach bus [lsort -dictionary [dict keys $buses]] {
+        set slacks {}
+        foreach property {slack_max slack_min} {
+          set values {}
+          foreach load [dict get $buses $bus] {
+            set value [get_property $load $property]
+            if {$value ne "INF" && abs($value) < 1e20 && [sta::pin_sim_logic_value $load] ni {0 1}} {
+              lappend values $value
+            }
+          }
+          lappend slacks [expr {[llength $values] ? [format %.1f [tcl::mathfunc::min {*}$values]] : "untimed"}]
+        }
+        puts $result [join [concat $inst $bus [dict get $directions $bus] $slacks] \t]
+        incr port_count
+      }
+    }
+    close $result
+  }
+
   # CLOCK SLEW
   # Every leaf pin of the clock network: buffers, gates, muxes and clock pins.
   set clock_pins 0
@@ -366,7 +422,7 @@ if {[catch {
       hold_wns_ps [format %.1f $hold_wns] hold_tns_ps [format %.1f $hold_tns] \
       hold_violations $hold_violations \
       top_setup_ps [format %.1f $top_setup] top_hold_ps [format %.1f $top_hold] \
-      bus_segments $segment_count mode $mode \
+      bus_segments $segment_count partition_ports $port_count mode $mode \
       clock_pins $clock_pins clock_slew_max_ps [format %.1f $clock_slew_max] \
       minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]] {
     puts $summary "$key\t$value"
