@@ -7,14 +7,16 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-runs signoff-verdicts $(addprefix signoff-,$(LEVELS))
 # The own checks and the scan shift read the layouts that the runs leave, and
 # they name no database as a prerequisite (see mk/own.mk), so they start only
-# after the verdicts, also under make -j. Each part gives its verdict before
-# the target fails.
+# after the verdicts, also under make -j. The hand-off views and documents
+# (mk/unit_handoff.mk) come last. Each part gives its verdict before the
+# target fails.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-verdicts || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-bishamon_bank: $(BUILD)/bishamon_bank/6_final.gds
