@@ -25,4 +25,4 @@ ci-early: $(BUILD)/bishamon_bank/3_1_place_gp.odb synth-bishamon_frontend synth-
 	  -j $(CI_CORES) --out $(CI_OUT)/bishamon.early
 
 # ALL
-ci: model-test bench-trace reset-x own-checks-test scan-shift-test ci-function ci-pnr ci-early
+ci: model-test bench-trace reset-x own-checks-test handoff-test scan-shift-test ci-function ci-pnr ci-early
