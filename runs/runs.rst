@@ -298,3 +298,13 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers
      - 67% of the core in cells and RAMs
      - bank_routing.rst
+   * - 2026-12-26 handoff
+     - bishamon
+     - hand-off views of top-route-6 with the bank's route-6 and the front end's route-3 (``make -j1 handoff``, 11.4 min at two threads): abstract read back and placed, integration notes agree with the database, bus plan and port slack written
+     - no partition port negative, own or flat
+     - n/a
+     - +1.4 flat (bank ``req_data`` into ``u_bank0``)
+     - n/a
+     - n/a
+     - n/a
+     - handoff.rst

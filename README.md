@@ -87,6 +87,7 @@ that made it.
 | Bus-plan table, every station segment | positive slack at both corners | all positive (routed), the hops into the partitions too | "Bus plan", top-route-6 |
 | Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops | "Own checks on routed data", top-route-6 |
 | Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on listed misses | "Top-level sign-off", top-route-6 |
+| Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built and checked from top-route-6's databases, not yet from a clean build | `make handoff`, "Hand-off views" |
 
 ## Layout
 
@@ -103,9 +104,10 @@ The test command, which CI runs from a clean checkout:
 It takes about 25 minutes on this machine. It runs the reference model's tests, the testbench through `signoff run
 --only lock,design,bench,coverage,mutants` at each level, the traced
 comparison with the reference model, the four-state reset simulation, the
-bad-input tests of the project's own scan-shift, flat-timing, bus-plan and
-target scripts, the bank's flow through global placement with the floorplan
-and scan target check, and `signoff run --early` at every level.
+bad-input tests of the project's own scan-shift, flat-timing, bus-plan,
+hand-off and target scripts, the bank's flow through global placement with
+the floorplan and scan target check, and `signoff run --early` at every
+level.
 
 `make -j2 signoff` rebuilds every level to GDS, runs `signoff run` on each
 (partitions first) and then the project's own checks: flat timing across the
@@ -124,6 +126,18 @@ exactly even at a pinned 8 threads, so that run's top is not top-route-6:
 its gate simulation passed from every start, and its verdict was FAIL on
 top-route-6's gate-simulation row, which had nothing under it (listed in
 signoff/pending; "Whole sign-off run from a clean checkout").
+`make handoff` writes the hand-off views into `build/handoff/` from the
+final databases of every level: the GDS that the top's sign-off reads, the
+L-shaped LEF abstract with VDD and VSS pins at the bumps, Liberty at SS, TT
+and FF, the netlists and SPEF of every level and the SDC of each mode. It
+reads the abstract back and places it in an empty die, fails where the
+generated sections of the integration notes differ from the database
+(`make integration-notes` writes them), and writes the bus-plan table and
+the port slack of the budgets note from flat timing of the final layouts.
+It is the last part of `make signoff`. `TOP_RUN`, `BANK_RUN` and
+`FRONTEND_RUN` name the runs in the documents. On top-route-6 it took
+11 min at two threads ("Hand-off views").
+
 `make model` runs the Murphi models (outside CI).
 
 Tools the project needs, all used where they are installed: the `signoff`
@@ -138,7 +152,11 @@ holds every generated file and may be a link to a cache folder.
 - doc/plan.rst: levels, partition ports, credits, reset, latency budget, bank
   and front-end pipelines.
 - doc/design_review.rst: the review findings, their fixes and their tests.
-- doc/budgets.rst: the partition port budgets.
+- doc/budgets.rst: the partition port budgets and their slack at the final
+  databases.
+- doc/bus_plan.rst: the bus-plan table, generated from flat timing.
+- doc/integration.rst: the hand-off views, outline, pin orders, port
+  timing, bumps, reset and scan, for chip integration.
 - doc/floorplan.rst: outline, channels, pins, bus track budgets and power grid.
 - doc/model_checking.rst: the Murphi models and what they found.
 - runs/: the table of runs and the records of the runs that decided something.
