@@ -9,7 +9,8 @@ HANDOFF_LEVELS := bishamon bishamon_bank bishamon_frontend
 TOP_RUN ?= top-route-6
 BANK_RUN ?= route-6
 FRONTEND_RUN ?= route-3
-HANDOFF_RUNS := $(TOP_RUN), with the bank's $(BANK_RUN) and the front end's $(FRONTEND_RUN)
+PARTITION_RUNS := the bank's $(BANK_RUN) and the front end's $(FRONTEND_RUN)
+HANDOFF_RUNS := $(TOP_RUN), with $(PARTITION_RUNS)
 
 HANDOFF_FINAL := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/6_final.gds)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/bishamon.gds $(HANDOFF_DIR)/bishamon.lef \
@@ -95,7 +96,8 @@ $(HANDOFF_DIR)/abstract_check.log: $(HANDOFF_DIR)/bishamon.lef $(HANDOFF_FACTS) 
 INTEGRATION_INPUTS := $(HANDOFF_FACTS) $(HANDOFF_DIR)/bishamon.lef $(HANDOFF_DIR)/bishamon.func.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bishamon_$(corner).lib)
 INTEGRATION_NOTES = python3 scripts/integration_notes.py --facts $(HANDOFF_DIR)/facts --lef $(HANDOFF_DIR)/bishamon.lef \
-  --liberty $(HANDOFF_DIR) --sdc $(HANDOFF_DIR)/bishamon.func.sdc --run "$(TOP_RUN)" --document doc/integration.rst
+  --liberty $(HANDOFF_DIR) --sdc $(HANDOFF_DIR)/bishamon.func.sdc --run "$(TOP_RUN)" --partition-runs "$(PARTITION_RUNS)" \
+  --document doc/integration.rst
 
 integration-notes: $(INTEGRATION_INPUTS)
 	$(INTEGRATION_NOTES)

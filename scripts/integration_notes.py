@@ -219,7 +219,7 @@ def port_loads(sdc):
     return {bus: max(values) for bus, values in loads.items()}
 
 
-def timing_section(liberty_dir, loads, run):
+def timing_section(liberty_dir, loads, run, partition_runs):
     views = {corner: liberty_pins(liberty_dir / f"bishamon_{corner}.lib") for corner in CORNERS}
     insertion = []
     for corner in CORNERS:
@@ -247,8 +247,10 @@ def timing_section(liberty_dir, loads, run):
     if not inputs or not outputs:
         raise Unusable("the views have no setup and hold arcs or no clock-to-output arcs")
     lines = paragraph(
-        f"From the unit's Liberty views of run {run}, one written in each corner's own session in the "
-        "functional mode, where ``scan_en`` is held low and has no arc. "
+        f"From the unit's Liberty views of run {run}"
+        + (f" with the partitions' views of {partition_runs}" if partition_runs else "")
+        + ", one written in each corner's own session in the functional mode, where ``scan_en`` is held "
+        "low and has no arc. "
         "The clock insertion is the earliest and the latest clock arrival at a register, the partitions' "
         "own registers included, after a rising edge at ``clk``. The arcs count from that edge at the pin "
         "and carry no derate and no clock uncertainty. A setup figure is how long before the edge an input "
@@ -274,6 +276,7 @@ def main():
     parser.add_argument("--liberty", type=Path, required=True, help="folder of bishamon_CORNER.lib")
     parser.add_argument("--sdc", type=Path, required=True, help="the unit's functional SDC as written for hand-off")
     parser.add_argument("--run", required=True, help="name of the run whose database was read")
+    parser.add_argument("--partition-runs", default="", help="the runs of the partitions' views, for the port timing")
     parser.add_argument("--document", type=Path, required=True)
     parser.add_argument("--check", action="store_true", help="compare the document with the database, write nothing")
     arguments = parser.parse_args()
@@ -304,7 +307,8 @@ def main():
         sections["supply"] = (begin_line("supply", GENERATOR, source),
                               supply_section(bumps, supply_ports(arguments.lef), arguments.run))
         sections["port-timing"] = (begin_line("port-timing", GENERATOR, source),
-                                   timing_section(arguments.liberty, port_loads(arguments.sdc), arguments.run))
+                                   timing_section(arguments.liberty, port_loads(arguments.sdc), arguments.run,
+                                                  arguments.partition_runs))
         if not arguments.document.exists():
             raise Unusable(f"no {arguments.document}")
         old = arguments.document.read_text()
