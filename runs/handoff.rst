@@ -21,7 +21,9 @@ the abstract, the database facts and the abstract check a second or less.
 
 The integration notes' sections were written from the first set of views,
 then every view was deleted and built again: the check found the same
-text.
+text. Checked by hand beside the target, every feed point that the top's
+sign-off takes from the bumps (378 on VDD, 234 on VSS) lies inside an M9
+pin of its net in the abstract.
 
 Clock insertion in the unit's view
 ----------------------------------
