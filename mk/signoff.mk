@@ -51,3 +51,26 @@ signoff-verdicts: signoff-runs
 	  printf '%-20s %s\n' $$level "$${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF OPEN") ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# DRC WINDOWS
+# A partition's drc checks a sample of its 10 um windows, and the top's drc
+# does not draw the partitions' RAM pins. The partition is therefore run with
+# one seed after another until scripts/drc_windows.py finds every window that
+# holds a RAM pin edge checked in some run. A seed whose folder already has
+# its report is not run again.
+DRC_SEEDS ?= 1 2 3
+DRC_WINDOWS_OUT ?= $(BUILD)/drc_windows
+PYTHON_EXE ?= python3
+.PHONY: $(addprefix drc-windows-,bishamon_bank bishamon_frontend)
+
+$(addprefix drc-windows-,bishamon_bank bishamon_frontend):
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@for seed in $(DRC_SEEDS); do \
+	  out=$(DRC_WINDOWS_OUT)/$(@:drc-windows-%=%)_seed$$seed; \
+	  [ -e $$out/report.json ] && continue; \
+	  echo "drc of $(@:drc-windows-%=%), seed $$seed"; \
+	  signoff run signoff/$(@:drc-windows-%=%).toml --only drc --seed $$seed -j $(THREADS) --out $$out > $$out.log 2>&1; \
+	  tail -n 1 $$out.log; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/$(@:drc-windows-%=%)/6_final.def \
+	  $(foreach seed,$(DRC_SEEDS),$(DRC_WINDOWS_OUT)/$(@:drc-windows-%=%)_seed$(seed))

@@ -6,7 +6,7 @@ out=${1:?output directory}
 out=$(mkdir -p "$out" && cd "$out" && pwd) || { echo "OWN CHECKS TEST FAIL: cannot create $1"; exit 1; }
 cd "$root" || exit 1
 
-for tool in sta openroad python3 timeout; do
+for tool in sta openroad python3 timeout "${PYTHON_EXE:-PYTHON_EXE}"; do
   command -v "$tool" > /dev/null || { echo "OWN CHECKS TEST FAIL: $tool not found"; exit 1; }
 done
 
@@ -193,6 +193,47 @@ expect_failure own_checks_no_database "no database $out/none.odb" \
 expect_failure estimate_no_database "no database $out/none.odb" \
   env LEVEL=bishamon DATABASE="$out/none.odb" OUT_DIR="$out/estimate" \
   openroad -no_init -no_splash -exit scripts/own_checks_estimate.tcl
+
+# DRC WINDOWS
+# A 20 x 30 um die in 2 x 3 windows, with one register file whose pins stand
+# in the east column.
+windows=$out/windows
+rm -rf "$windows"
+mkdir -p "$windows/empty"
+printf '%s\n' 'DESIGN drc_windows_case ;' 'UNITS DISTANCE MICRONS 1000 ;' 'DIEAREA ( 0 0 ) ( 20000 30000 ) ;' \
+  'COMPONENTS 1 ;' '    - u_ram fakeregfile_64x64 + FIXED ( 10500 1000 ) N ;' 'END COMPONENTS' 'END DESIGN' \
+  > "$windows/6_final.def"
+echo layout > "$windows/6_final.gds"
+digest=$(sha256sum "$windows/6_final.gds" | cut -d ' ' -f 1)
+run_folder() {
+  local name=$1 count=$2
+  shift 2
+  mkdir -p "$windows/$name/drc"
+  printf '{"checks": {"drc": {"status": "pass", "figures": {"drc_violations": {"value": 0}}, "notes": ["the deck ran on %s of the die'"'"'s 6 windows"]}},
+ "inputs": {"build/case/6_final.gds": "%s"}}\n' "$count" "$digest" > "$windows/$name/report.json"
+  "$PYTHON_EXE" - "$windows/$name/drc" "$@" <<'PYTHON'
+import sys
+import klayout.db as db
+for number, boxes in enumerate(sys.argv[2:]):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("drc_windows_case")
+    layer = layout.layer(40, 0)
+    for box in boxes.split(";"):
+        top.shapes(layer).insert(db.DBox(*map(float, box.split(","))))
+    layout.write(f"{sys.argv[1]}/window{number}.gds")
+PYTHON
+}
+run_folder seed1 2 "11,1,12,2;15,5,16,6" "11,11,12,12;17,18,18,19"
+run_folder seed2 2 "11,21,12,22;16,28,17,29" "1,1,2,2;9.5,5,10.5,6"
+run_folder spread 1 "1,1,2,2;12,12,13,13;5,25,6,26"
+expect_failure drc_windows_empty "no $windows/empty/report.json" \
+  "$PYTHON_EXE" scripts/drc_windows.py "$windows/6_final.def" "$windows/empty"
+expect_failure drc_windows_unplaced "window0.gds cannot be placed on the die's 2 x 3 windows" \
+  "$PYTHON_EXE" scripts/drc_windows.py "$windows/6_final.def" "$windows/spread"
+expect_failure drc_windows_open "DRC WINDOWS OPEN: 1 of 3 required windows not checked" \
+  "$PYTHON_EXE" scripts/drc_windows.py "$windows/6_final.def" "$windows/seed1"
+expect_success drc_windows_covered "$PYTHON_EXE" scripts/drc_windows.py "$windows/6_final.def" "$windows/seed1" "$windows/seed2"
 
 if [ $failed -ne 0 ]; then
   echo "OWN CHECKS TEST FAIL"
