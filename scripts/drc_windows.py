@@ -45,6 +45,7 @@ def read_def(path):
     if not path.exists():
         raise Unusable(f"no DEF {path}")
     design = scale = die = None
+    rows = []
     components = []
     section = None
     for statement in def_statements(path):
@@ -59,6 +60,11 @@ def read_def(path):
                 if len(numbers) != 4:
                     raise Unusable(f"{path}: unparsed DIEAREA {' '.join(statement)}")
                 die = numbers
+            elif head == "ROW":
+                if len(statement) < 13 or statement[6:11:2] != ["DO", "BY", "STEP"]:
+                    raise Unusable(f"{path}: unparsed row {' '.join(statement)}")
+                x, y, across, up, step_x, step_y = (float(statement[index]) for index in (3, 4, 7, 9, 11, 12))
+                rows.append((x, y, x + across * step_x, y + (up - 1) * step_y))
             elif head == "COMPONENTS":
                 section = "components"
         elif head == "END" and statement[1:2] == ["COMPONENTS"]:
@@ -67,9 +73,14 @@ def read_def(path):
             components.append(statement)
         else:
             raise Unusable(f"{path}: unparsed component {' '.join(statement[:8])}")
-    if design is None or scale is None or die is None or section is None:
-        raise Unusable(f"{path} lacks DESIGN, UNITS, DIEAREA or COMPONENTS")
+    if design is None or scale is None or die is None or section is None or not rows:
+        raise Unusable(f"{path} lacks DESIGN, UNITS, DIEAREA, ROW or COMPONENTS")
     die = [value / scale for value in die]
+
+    # The rows' height is their pitch, since the site is defined elsewhere.
+    rows = numpy.array(rows) / scale
+    heights = numpy.diff(numpy.unique(rows[:, 1]))
+    rows[:, 3] += heights.min() if len(heights) else 0.0
     if die[0] != 0 or die[1] != 0:
         raise Unusable(f"{path}: the die does not start at the origin ({die[0]}, {die[1]})")
 
@@ -90,7 +101,7 @@ def read_def(path):
         macros.append((name.replace("\\", ""), master, x, y, statement[at + 5]))
     if not macros:
         raise Unusable(f"{path} places no {' or '.join(RAM_MACROS)} macro")
-    return design, die[2], die[3], macros
+    return design, die[2], die[3], rows, macros
 
 
 # LEF
@@ -182,6 +193,12 @@ class Grid:
     def label(self, window):
         x1, y1, x2, y2 = self.box(window)
         return f"{window_name(window):8s} x {x1:7.3f} to {x2:7.3f}  y {y1:7.3f} to {y2:7.3f}"
+
+    def row_distance(self, window, rows):
+        x1, y1, x2, y2 = self.box(window)
+        across = numpy.maximum(numpy.maximum(rows[:, 0] - x2, x1 - rows[:, 2]), 0)
+        up = numpy.maximum(numpy.maximum(rows[:, 1] - y2, y1 - rows[:, 3]), 0)
+        return float(numpy.hypot(across, up).min())
 
 
 def required_windows(grid, macros, lef_dir):
@@ -309,7 +326,7 @@ def main():
             if "FLOW_HOME" not in os.environ:
                 raise Unusable("FLOW_HOME is not set")
             lef_dir = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
-        design, width, height, macros = read_def(arguments.def_file)
+        design, width, height, rows, macros = read_def(arguments.def_file)
         grid = Grid(width, height)
         pins = required_windows(grid, macros, lef_dir)
         gds = arguments.def_file.with_suffix(".gds")
@@ -334,9 +351,10 @@ def main():
     supply_only = sum(1 for window in required if all(is_supply for _, _, is_supply in pins[window]))
     print(f"{len(macros)} macros ({', '.join(masters)}); {len(required)} windows hold an edge of their pins, "
           f"{supply_only} of them of supply pins only")
+    distance = {window: grid.row_distance(window, rows) for window in required}
     if not runs:
         for window in required:
-            print(f"  {grid.label(window)}  {pin_counts(pins[window])}")
+            print(f"  {grid.label(window)}  {pin_counts(pins[window])}  {distance[window]:5.2f} um from the cell rows")
         return 0
 
     # COVERAGE
@@ -353,10 +371,18 @@ def main():
             checked.setdefault(window, []).append(name)
     print()
     for window in required:
-        print(f"  {grid.label(window)}  {pin_counts(pins[window])}  "
+        print(f"  {grid.label(window)}  {pin_counts(pins[window])}  {distance[window]:5.2f} um from the cell rows  "
               f"{' '.join(checked.get(window, ['not checked']))}")
     missing = [window for window in required if window not in checked]
+    hits = sum(len(windows & pins.keys()) for _, _, _, windows in runs)
+    expected = sum(len(windows) for _, _, _, windows in runs) * len(required) / (grid.columns * grid.rows)
     print()
+    reach = max(grid.row_distance(window, rows) for _, _, _, windows in runs for window in windows)
+    beyond = sum(1 for window in missing if distance[window] > reach)
+    print(f"The runs drew a required window {hits} times, against about {expected:.1f} "
+          f"for a uniform draw over the die's windows.")
+    print(f"No run drew a window more than {reach:.2f} um from the cell rows, and {beyond} of the "
+          f"{len(missing)} windows not checked lie farther.")
     if failed:
         print(f"DRC WINDOWS FAIL: drc did not pass in {', '.join(failed)}")
         return 1

@@ -201,6 +201,7 @@ windows=$out/windows
 rm -rf "$windows"
 mkdir -p "$windows/empty"
 printf '%s\n' 'DESIGN drc_windows_case ;' 'UNITS DISTANCE MICRONS 1000 ;' 'DIEAREA ( 0 0 ) ( 20000 30000 ) ;' \
+  'ROW ROW_0 asap7sc7p5t 1000 1000 N DO 150 BY 1 STEP 54 0 ;' 'ROW ROW_1 asap7sc7p5t 1000 1270 FS DO 150 BY 1 STEP 54 0 ;' \
   'COMPONENTS 1 ;' '    - u_ram fakeregfile_64x64 + FIXED ( 10500 1000 ) N ;' 'END COMPONENTS' 'END DESIGN' \
   > "$windows/6_final.def"
 echo layout > "$windows/6_final.gds"
