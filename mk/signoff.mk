@@ -54,10 +54,10 @@ signoff-verdicts: signoff-runs
 
 # DRC WINDOWS
 # A partition's drc checks a sample of its 10 um windows, and the top's drc
-# does not draw the partitions' RAM pins. The partition is therefore run with
-# one seed after another until scripts/drc_windows.py finds every window that
-# holds a RAM pin edge checked in some run. A seed whose folder already has
-# its report is not run again.
+# does not draw the partitions' RAM pins. The partition's drc runs once for
+# each seed of DRC_SEEDS, and scripts/drc_windows.py then tells whether every
+# window that holds a RAM pin edge was checked in some run. A seed whose
+# folder already has its report is not run again.
 DRC_SEEDS ?= 1 2 3
 DRC_WINDOWS_OUT ?= $(BUILD)/drc_windows
 PYTHON_EXE ?= python3

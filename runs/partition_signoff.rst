@@ -71,3 +71,88 @@ alone (``--only gatesim``, 25 of 25 items), then in a full run with
 Its pending row is removed. The bank's runs after the ECO (route-4 to
 route-6, the last one OPEN on slew and on the VSS drop) are in the bank
 routing record.
+
+DRC windows at the front end's register-file pins
+-------------------------------------------------
+
+The top's drc draws nothing for the partitions' RAMs and register files, so
+its M4.W.3 markers at their pins stand as a tool row, and the stand-in is
+each partition's own drc, which draws those black boxes as their LEF pins.
+That drc checks a sample of windows, though: 36 of the front end's 143
+windows of 9.504 x 9.637 um. Only markers inside a checked window count.
+The deck also marks the 0.6 um of context around each window, and those
+markers stay in the window's own report and are not judged. On 2026-12-26
+we ran the front end's drc with further seeds to see whether the sample
+reaches every window that holds an edge of a register-file pin. The layout
+is the front end's route-3, the recorded SIGNOFF PASS database, with the
+same GDS as the recorded run.
+
+``scripts/drc_windows.py`` reads the placements of the ``fakeram`` and
+``fakeregfile`` macros from the routed DEF and their pin shapes from the
+kit's LEF, and lists every window that holds an edge of a pin, supply straps
+included. It then places each window file of the given runs on the die's
+grid by its shapes and prints which of those windows were checked. The runs
+were made one at a time in a build folder of our own, linked as ``build``:
+
+::
+
+   signoff run signoff/bishamon_frontend.toml --only drc --seed N -j 2 --out build/so_fe_seedN
+   python3 scripts/drc_windows.py build/bishamon_frontend/6_final.def build/signoff/bishamon_frontend build/so_fe_seed1 ...
+
+Thirteen windows are required: the whole east column, x 95.040 to
+104.544 um, where the four ``fakeregfile_64x64`` stand with their signal
+pins on their west edges at x 95.094 um. Each run took about 11 minutes.
+
+================  ==========================  ==============  ==================
+Run               drc                         Windows drawn   Required drawn
+================  ==========================  ==============  ==================
+recorded run      PASS, 0 markers             36              0
+seed 1            PASS, 0 markers             36              0
+seed 2            PASS, 0 markers             36              0
+seed 3            PASS, 0 markers             36              0
+seed 4            PASS, 0 markers             36              0
+seed 5            PASS, 0 markers             36              0
+================  ==========================  ==============  ==================
+
+From the log of seed 5 and the script's report over the six runs:
+
+::
+
+   PASS  drc          3 of 3 items passed, 588 s
+           note: the deck ran on 36 of the die's 143 windows; --seed draws others
+
+   so_fe_seed5: drc pass, 0 markers, 36 windows, 0 required: none
+     (10,0)   x  95.040 to 104.544  y   0.000 to   9.637   65 signal and 2 supply pins   2.11 um from the cell rows  not checked
+   The runs drew a required window 0 times, against about 19.6 for a uniform draw over the die's windows.
+   No run drew a window more than 0.00 um from the cell rows, and 13 of the 13 windows not checked lie farther.
+   DRC WINDOWS OPEN: 13 of 13 required windows not checked
+
+Every run passed, but none drew a window of the east column. Each window
+drawn touches the standard-cell rows, which end at x 92.934 um, 2.11 um
+short of that column, and the bank's recorded run drew nothing farther
+than 1.96 um from its rows. The sample appears to be taken among windows at
+or near the cell rows, so further seeds will not reach the register-file
+pins, and we stopped after seed 5. The front end's own drc therefore does
+not stand in for its register-file pins, and the pending row says so.
+
+In a one-off comparison, not kept as a script, we placed the pin shapes of
+every partition's RAMs and register files at the partition's place in the
+top and compared them with the 16,591 M4.W.3 markers of top-route-6's
+recorded drc. Every marker lies on an M4
+supply strap (1,242 in the front end, 15,349 in the four banks) and none at
+a signal pin, so the straps are what the partitions' runs must cover. The
+list of required windows includes every window that a strap crosses.
+
+The bank is being rebuilt and was not run. On route-6 it needs 72 windows,
+36 of which hold supply straps only, over the outer halves of the RAMs. Its
+recorded run drew two required windows, 1.83 and 1.96 um from the cell
+rows. Thirty-two of the strap-only windows lie 10.4 to 11.5 um from any
+row, so the same limit would leave them unchecked. On the rebuilt bank:
+
+::
+
+   make drc-windows-bishamon_bank DRC_SEEDS="1 2 3 4 5 6 7 8" THREADS=2
+
+This runs each seed that has no report yet into
+``build/drc_windows/bishamon_bank_seedN`` and then the script, which ends
+with DRC WINDOWS PASS, OPEN or FAIL.

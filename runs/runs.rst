@@ -298,3 +298,13 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers
      - 67% of the core in cells and RAMs
      - bank_routing.rst
+   * - 2026-12-26 drc seeds 1-5
+     - bishamon_frontend
+     - route-3 layout: ``--only drc`` with seeds 1 to 5 (2 cores each), against the register-file pin windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PASS, 0 markers in every run; none of the 13 register-file pin windows drawn
+     - n/a
+     - partition_signoff.rst

@@ -363,7 +363,7 @@ def main():
     for name, status, markers, windows in runs:
         hits = sorted(windows & pins.keys())
         print(f"{name}: drc {status}, {markers} markers, {len(windows)} windows, "
-              f"{len(hits)} required: {' '.join(window_name(window) for window in hits)}")
+              f"{len(hits)} required: {' '.join(window_name(window) for window in hits) or 'none'}")
         if status != "pass":
             failed.append(name)
             continue

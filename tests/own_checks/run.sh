@@ -6,9 +6,12 @@ out=${1:?output directory}
 out=$(mkdir -p "$out" && cd "$out" && pwd) || { echo "OWN CHECKS TEST FAIL: cannot create $1"; exit 1; }
 cd "$root" || exit 1
 
-for tool in sta openroad python3 timeout "${PYTHON_EXE:-PYTHON_EXE}"; do
+for tool in sta openroad python3 timeout; do
   command -v "$tool" > /dev/null || { echo "OWN CHECKS TEST FAIL: $tool not found"; exit 1; }
 done
+layout_python=${PYTHON_EXE:-python3}
+"$layout_python" -c "import klayout.db, numpy" 2> /dev/null \
+  || { echo "OWN CHECKS TEST FAIL: $layout_python has no klayout or numpy module"; exit 1; }
 
 failed=0
 count=0
@@ -212,7 +215,7 @@ run_folder() {
   mkdir -p "$windows/$name/drc"
   printf '{"checks": {"drc": {"status": "pass", "figures": {"drc_violations": {"value": 0}}, "notes": ["the deck ran on %s of the die'"'"'s 6 windows"]}},
  "inputs": {"build/case/6_final.gds": "%s"}}\n' "$count" "$digest" > "$windows/$name/report.json"
-  "$PYTHON_EXE" - "$windows/$name/drc" "$@" <<'PYTHON'
+  "$layout_python" - "$windows/$name/drc" "$@" <<'PYTHON'
 import sys
 import klayout.db as db
 for number, boxes in enumerate(sys.argv[2:]):
@@ -229,12 +232,12 @@ run_folder seed1 2 "11,1,12,2;15,5,16,6" "11,11,12,12;17,18,18,19"
 run_folder seed2 2 "11,21,12,22;16,28,17,29" "1,1,2,2;9.5,5,10.5,6"
 run_folder spread 1 "1,1,2,2;12,12,13,13;5,25,6,26"
 expect_failure drc_windows_empty "no $windows/empty/report.json" \
-  "$PYTHON_EXE" scripts/drc_windows.py "$windows/6_final.def" "$windows/empty"
+  "$layout_python" scripts/drc_windows.py "$windows/6_final.def" "$windows/empty"
 expect_failure drc_windows_unplaced "window0.gds cannot be placed on the die's 2 x 3 windows" \
-  "$PYTHON_EXE" scripts/drc_windows.py "$windows/6_final.def" "$windows/spread"
+  "$layout_python" scripts/drc_windows.py "$windows/6_final.def" "$windows/spread"
 expect_failure drc_windows_open "DRC WINDOWS OPEN: 1 of 3 required windows not checked" \
-  "$PYTHON_EXE" scripts/drc_windows.py "$windows/6_final.def" "$windows/seed1"
-expect_success drc_windows_covered "$PYTHON_EXE" scripts/drc_windows.py "$windows/6_final.def" "$windows/seed1" "$windows/seed2"
+  "$layout_python" scripts/drc_windows.py "$windows/6_final.def" "$windows/seed1"
+expect_success drc_windows_covered "$layout_python" scripts/drc_windows.py "$windows/6_final.def" "$windows/seed1" "$windows/seed2"
 
 if [ $failed -ne 0 ]; then
   echo "OWN CHECKS TEST FAIL"

@@ -103,8 +103,8 @@ The test command, which CI runs from a clean checkout:
 It takes about 25 minutes on this machine. It runs the reference model's tests, the testbench through `signoff run
 --only lock,design,bench,coverage,mutants` at each level, the traced
 comparison with the reference model, the four-state reset simulation, the
-bad-input tests of the project's own scan-shift, flat-timing, bus-plan and
-target scripts, the bank's flow through global placement with the floorplan
+bad-input tests of the project's own scan-shift, flat-timing, bus-plan,
+target and drc-window scripts, the bank's flow through global placement with the floorplan
 and scan target check, and `signoff run --early` at every level.
 
 `make -j2 signoff` rebuilds every level to GDS, runs `signoff run` on each
@@ -125,6 +125,11 @@ its gate simulation passed from every start, and its verdict was FAIL on
 top-route-6's gate-simulation row, which had nothing under it (listed in
 signoff/pending; "Whole sign-off run from a clean checkout").
 `make model` runs the Murphi models (outside CI).
+`make drc-windows-LEVEL DRC_SEEDS="1 2 3"` runs a partition's drc once for
+each seed and reports which windows that hold a RAM or register-file pin
+edge were checked. On the front end's route-3 layout no seed reached the
+register-file column, which lies outside the cell rows ("DRC windows at
+the front end's register-file pins").
 
 Tools the project needs, all used where they are installed: the `signoff`
 command (the project's sign-off), Yosys with read_slang, OpenROAD and
