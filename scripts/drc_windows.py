@@ -76,13 +76,13 @@ def read_def(path):
     if design is None or scale is None or die is None or section is None or not rows:
         raise Unusable(f"{path} lacks DESIGN, UNITS, DIEAREA, ROW or COMPONENTS")
     die = [value / scale for value in die]
+    if die[0] != 0 or die[1] != 0:
+        raise Unusable(f"{path}: the die does not start at the origin ({die[0]}, {die[1]})")
 
     # The rows' height is their pitch, since the site is defined elsewhere.
     rows = numpy.array(rows) / scale
     heights = numpy.diff(numpy.unique(rows[:, 1]))
     rows[:, 3] += heights.min() if len(heights) else 0.0
-    if die[0] != 0 or die[1] != 0:
-        raise Unusable(f"{path}: the die does not start at the origin ({die[0]}, {die[1]})")
 
     macros = []
     for statement in components:
@@ -131,18 +131,9 @@ def read_pins(path):
             pin = None
         elif in_port and tokens[0] == "LAYER":
             continue
-        elif in_port and tokens[0] in ("RECT", "POLYGON"):
-            numbers = [float(token) for token in tokens[1:]]
-            if tokens[0] == "RECT":
-                if len(numbers) != 4:
-                    raise Unusable(f"{path}:{number}: unparsed line {line.strip()!r}")
-                x1, y1, x2, y2 = numbers
-                points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
-            else:
-                if len(numbers) < 6 or len(numbers) % 2:
-                    raise Unusable(f"{path}:{number}: unparsed line {line.strip()!r}")
-                points = list(zip(numbers[0::2], numbers[1::2]))
-            shapes.append((pin, supply, points))
+        elif in_port and tokens[0] == "RECT" and len(tokens) == 5:
+            x1, y1, x2, y2 = (float(token) for token in tokens[1:])
+            shapes.append((pin, supply, [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]))
         elif in_port:
             raise Unusable(f"{path}:{number}: unparsed pin geometry {line.strip()!r}")
     if size is None or not shapes:
@@ -300,14 +291,6 @@ def read_run(folder, grid, design, gds_digest):
     return drc["status"], markers, set(windows)
 
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def pin_counts(pins):
     supply = sum(1 for _, _, is_supply in pins if is_supply)
     return f"{len(pins) - supply:3d} signal and {supply} supply pins"
@@ -334,7 +317,8 @@ def main():
         if arguments.runs:
             if not gds.exists():
                 raise Unusable(f"no GDS {gds} beside the DEF")
-            digest = sha256(gds)
+            with open(gds, "rb") as data:
+                digest = hashlib.file_digest(data, "sha256").hexdigest()
             for folder in arguments.runs:
                 if not folder.is_dir():
                     raise Unusable(f"no run folder {folder}")
