@@ -105,7 +105,7 @@ It takes about 25 minutes on this machine. It runs the reference model's tests, 
 --only lock,design,bench,coverage,mutants` at each level, the traced
 comparison with the reference model, the four-state reset simulation, the
 bad-input tests of the project's own scan-shift, flat-timing, bus-plan,
-hand-off and target scripts, the bank's flow through global placement with
+hand-off, target and drc-window scripts, the bank's flow through global placement with
 the floorplan and scan target check, and `signoff run --early` at every
 level.
 
@@ -139,6 +139,11 @@ It is the last part of `make signoff`. `TOP_RUN`, `BANK_RUN` and
 11 min at two threads ("Hand-off views").
 
 `make model` runs the Murphi models (outside CI).
+`make drc-windows-LEVEL DRC_SEEDS="1 2 3"` runs a partition's drc once for
+each seed and reports which windows that hold a RAM or register-file pin
+edge were checked. On the front end's route-3 layout no seed reached the
+register-file column, which lies outside the cell rows ("DRC windows at
+the front end's register-file pins").
 
 Tools the project needs, all used where they are installed: the `signoff`
 command (the project's sign-off), Yosys with read_slang, OpenROAD and
