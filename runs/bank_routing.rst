@@ -414,3 +414,83 @@ middle RAM pair. So the next step is to see where the detailed router
 takes those nets against their global routes, before a bank rebuild with
 the margin, the reset gate and the grid change. The trial's database is
 kept outside the project.
+
+Route-8: the tree held where the channels meet
+----------------------------------------------
+
+We read route-6's worst routed path cell by cell before changing anything.
+It starts at ``merged_slot_begin[82]`` in the east channel, runs down and
+west under the RAM row to an inverter in the west channel, back east over
+the middle pair to the comparators, and west again to ``tree_data[28]``:
+three crossings of the middle pair, two of them single hops of about 25 fF
+with 64 ps of wire delay each. Slots 0 and 1 are read in the west channel
+and slots 2 and 3 in the east one, so the newest-version tree must cross
+once, but global placement spread its logic over both channels.
+
+The floorplan now holds the tree's whole cone (747 cells, from the
+``merged_*`` registers that feed it to the result queue's ``tree_data``
+register, found by tracing back from those registers) in an inclusive
+region under the middle pair, 37.9 x 8.64 um below the RAM halo, where the
+two channels meet (``flow/bishamon_bank/floorplan.tcl``). Other cells may
+sit in the region too. A trial of the region alone on route-6's floorplan
+(global placement only, ideal clocks) took the worst ``tree_data`` path from
++66 ps to +150 ps. The same rebuild also took:
+
+* setup repaired on the global routes with a 30 ps margin and slew with a
+  30% margin (bank only; the front end keeps 0 ps and 10%),
+* the assertions' stronger reset gate (plan, changes since the freeze),
+* the grid kept 0.864 um closer to the RAMs, so the rail under the RAM row
+  has its vias to M5,
+* one pass that puts a delay buffer in front of a leaf driver whose
+  registers arrive more than 10 ps ahead of the latest leaf on its tap
+  (96 buffers).
+
+``make THREADS=4 views-bishamon_bank`` (place and route stages at 6
+threads) from synthesis:
+
+::
+
+   bishamon_bank: 24999 cells, 7483 flops, 22 clock gates, 4 macros
+   floorplan: 797 cells of the newest-version tree held in 48.006 to 85.894 x 28.080 to 36.720 um
+   timing: 3_1_place_gp at SS, WNS -3.9 ps, TNS -39.0 ps, 17 setup violations
+   timing: 3_place at SS, WNS 25.9 ps, TNS 0.0 ps, 0 setup violations
+   timing: 4_cts at SS, WNS 4.3 ps, TNS 0.0 ps, 0 setup violations
+   timing: 5_1_grt_before_repair at SS, WNS -53.8 ps, TNS -2130.5 ps, 122 setup violations
+   timing: 5_1_grt at SS, WNS 22.4 ps, TNS 0.0 ps, 0 setup violations
+   timing: 5_3_eco_before at SS, WNS 16.4 ps, TNS 0.0 ps, 0 setup violations
+   eco: setup 16.4 ps, hold 4.9 ps, 0 slew and 0 capacitance misses, nothing to repair
+   vt: 0 cells swapped to SLVT, setup WNS 16.4 ps
+
+The bank meets setup on its extracted routes without an ECO or a threshold
+polish, and without a slew miss.
+
+==================================  ==========  ==========
+Setup at SS                         route-6     route-8
+==================================  ==========  ==========
+global placement, ideal clocks      -86.3 ps    -3.9 ps
+global routes, after the repair     -11.0 ps    +22.4 ps
+global routes, TNS                  -189.4 ps   0
+routed and extracted, WNS           -50.5 ps    +16.4 ps
+routed and extracted, TNS           -402.6 ps   0
+after ECO and polish                +10.5 ps    +16.4 ps
+worst ``tree_data`` path, final     +16.5 ps    +75.0 ps
+hold at FF, final                   +4.0 ps     +4.9 ps
+slew pins over the limit, SS        7           0
+detailed route                      19.8 min    48.8 min
+wire length                         267,353 um  276,958 um
+==================================  ==========  ==========
+
+The worst ``tree_data`` path is still launched later than it is captured:
+308.8 ps at ``merged_slot_begin[32]`` against 254.0 ps at
+``tree_data[30]`` (SS, late against early), where route-6's worst had
+299.2 ps against 241.0 ps. The path now has 75 ps to spare, so the skew no
+longer sets it. The leaf pass did not narrow the tree: after the tap
+passes the registers spread over 41.9 ps at SS on the tree's estimate
+(route-6: 40.6 ps), the mean latency rose from 310.1 to 331.8 ps, and on
+the extracted routes the registers lie between 252.3 and 336.5 ps (1st to
+99th percentile 288.4 to 327.6 ps; route-6: 252.8 to 311.3 ps). The
+register skew therefore stays a listed miss.
+
+The detailed router left three markers, all on M4 at the east pins of the
+third RAM (``g_slot[2]``, x = 85.9 um), against the nets ``changed[2]`` and
+``net3010``; the sign-off run shows them as its only failure.

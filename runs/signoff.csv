@@ -23,18 +23,18 @@ bishamon_bank,bench_probes_per_cycle,4
 bishamon_bank,bench_probes_per_cycle_after_stall,4
 bishamon_bank,bench_probes_per_cycle_hot_bank,1
 bishamon_bank,bench_probes_per_cycle_random,3.236
-bishamon_bank,cell_area_um2,4998.23
-bishamon_bank,core_area_um2,15931.2
-bishamon_bank,die_area_um2,16770.7
+bishamon_bank,cell_area_um2,4953.88
+bishamon_bank,core_area_um2,15937.7
+bishamon_bank,die_area_um2,16777.5
 bishamon_bank,excepted_endpoints,0
 bishamon_bank,exceptions,2
-bishamon_bank,hold_slack_ns,0.004027
+bishamon_bank,hold_slack_ns,0.004908
 bishamon_bank,period_ns,0.937
-bishamon_bank,power_mw,44.4418
-bishamon_bank,setup_slack_ns,0.010473
-bishamon_bank,synth_cells,24994
-bishamon_bank,timed_endpoints,32050
-bishamon_bank,wire_length_um,267353
+bishamon_bank,power_mw,44.5378
+bishamon_bank,setup_slack_ns,0.016367
+bishamon_bank,synth_cells,24999
+bishamon_bank,timed_endpoints,32058
+bishamon_bank,wire_length_um,276958
 bishamon_frontend,bench_insert_interval_cycles,2
 bishamon_frontend,bench_latency_max_cycles,19
 bishamon_frontend,bench_probes_per_cycle,4
