@@ -34,11 +34,13 @@ write_stage 3_1_place_gp
 
 # ELECTRICAL REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+level_repeaters
 detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+level_repeaters
 detailed_placement
 optimize_mirroring
 global_connect
@@ -57,7 +59,7 @@ write_stage 3_place
 set guides $build_dir/3_place.guides
 set_top_routing_layers
 utl::teeStringBegin
-global_route -congestion_iterations 10 -guide_file $guides \
+route_globally -congestion_iterations 10 -guide_file $guides \
   -congestion_report_file $report_dir/3_place.congestion.rpt -allow_congestion -verbose
 set log [utl::teeStringEnd]
 set summary [open $report_dir/3_place.congestion.rpt a]

@@ -24,6 +24,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
+level_repeaters
 detailed_placement
 
 # CLOCK TREE
@@ -80,6 +81,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
+level_repeaters
 detailed_placement
 
 # A hold buffer on a net that also feeds a setup path delays both, and a
@@ -97,6 +99,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
+level_repeaters
 detailed_placement
 global_connect
 set_dont_touch [get_cells [hold_cells]]

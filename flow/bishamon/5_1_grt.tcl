@@ -28,7 +28,7 @@ set overflow_limit 0
 set guides $build_dir/5_1_grt.guides
 pin_access
 utl::teeStringBegin
-global_route -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
+route_globally -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_1_grt.congestion.rpt
 set log [utl::teeStringEnd]
 set overflow [route_overflow $log]
@@ -76,11 +76,12 @@ proc repair_on_global_routes {pass} {
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $delay_cells
+  level_repeaters
   detailed_placement
   global_connect
   set_dont_touch [get_cells [hold_cells]]
   utl::teeStringBegin
-  global_route -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
+  route_globally -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
   set overflow [route_overflow [utl::teeStringEnd]]
   estimate_parasitics -global_routing

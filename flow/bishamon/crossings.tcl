@@ -125,17 +125,95 @@ proc open_band {inst layer} {
 # The top routes M2 to M7. The global router copies a partition's
 # obstructions on the layer below its top layer onto the top layer, which
 # would close M7 over the banks' logic, so it routes with M8 as a top layer
-# of no capacity. It also counts only about half of M6 over a bank's M5
-# obstruction, which is the band over the RAM row where the crossing past
-# u_bank0 is planned, so M6 is left without derating. Region adjustments are
-# not used: on edges that the straps already close, the router's reduction
-# wraps around to a capacity of 65,535 (GRT-0113).
+# of no capacity. Region adjustments are not used: on edges that the straps
+# already close, the router's reduction wraps around to a capacity of
+# 65,535 (GRT-0113).
 proc set_top_routing_layers {} {
   global min_routing_layer max_routing_layer platform_min_clock_layer layer_derating
   set_routing_layers -signal $min_routing_layer-M8 -clock $platform_min_clock_layer-M8
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_derating
-  set_global_routing_layer_adjustment M6 0
   set_global_routing_layer_adjustment M8 1.0
+}
+
+# OPEN BANDS
+# The global router takes M6 for a layer of wide vias and halves it wherever
+# a macro obstructs M5, so it counts half of the band over a bank's RAM row
+# and sends the crossing into the channels. For each global route the banks
+# therefore stand on a copy of their abstract whose M5 obstruction ends at
+# the band, and a blockage of the top closes M5 over the band instead, which
+# the router does not halve M6 under. The copy has the bank's name, ports and
+# timing, and the bank's own abstract is put back before anything else runs,
+# so that the detailed router sees the partition as it is.
+proc open_bands {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set m5 [[$db getTech] findLayer M5]
+  set lib [odb::dbLib_create $db routing_views [$db getTech]]
+  set copies {}
+  set blockages {}
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    lassign [open_band $inst M6] band_low band_high
+    if {$band_low >= $band_high} continue
+    if {![dict exists $copies $master]} {
+      dict set copies $master [band_copy $lib $master $m5 [expr {$band_low - [lindex [$inst getLocation] 1]}]]
+    }
+    $inst swapMaster [dict get $copies $master]
+    lappend swapped $inst $master
+    set box [$inst getBBox]
+    lappend blockages [odb::dbObstruction_create $block $m5 [$box xMin] $band_low [$box xMax] $band_high]
+  }
+  return [list $lib $blockages $swapped]
+}
+
+proc band_copy {lib master m5 band_low} {
+  set copy [odb::dbMaster_create $lib [$master getName]]
+  $copy setType [$master getType]
+  $copy setWidth [$master getWidth]
+  $copy setHeight [$master getHeight]
+  foreach mterm [$master getMTerms] {
+    set term [odb::dbMTerm_create $copy [$mterm getName] [$mterm getIoType] [$mterm getSigType]]
+    $term staSetPort [$mterm staPort]
+    foreach mpin [$mterm getMPins] {
+      set pin [odb::dbMPin_create $term]
+      foreach box [$mpin getGeometry] {
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set top [$box yMax]
+    if {[$box getTechLayer] eq $m5} {
+      set top [expr {min($top, $band_low)}]
+    }
+    odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $top
+  }
+  $copy setFrozen
+  $copy staSetCell [$master staCell]
+  return $copy
+}
+
+proc close_bands {opened} {
+  lassign $opened lib blockages swapped
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  foreach {inst master} $swapped {
+    $inst swapMaster $master
+  }
+  foreach master [$lib getMasters] {
+    odb::dbMaster_destroy $master
+  }
+  odb::dbLib_destroy $lib
+}
+
+proc route_globally {args} {
+  set opened [open_bands]
+  catch {global_route {*}$args} message options
+  close_bands $opened
+  return -options $options $message
 }
 
 # Total overflow in the router's final congestion report.
@@ -173,20 +251,35 @@ proc report_crossings {guides stage} {
   set block [ord::get_db_block]
   set um [$block getDbUnitsPerMicron]
   set guide_nets [read_guides $guides]
-  set bank0 [[$block findInst u_bank0] getBBox]
+  set south [dict get [top_areas] south]
+  set south_low [expr {round([lindex $south 1] * $um)}]
+  set south_high [expr {round([lindex $south 3] * $um)}]
+  set notch_y [expr {round([notch_corner y] * $um)}]
+
+  # Past the long leg's first two banks, east-west over the RAM row's band
+  # and in the channels over and under the bank.
+  set crossings {}
+  foreach bank {0 1} {
+    set box [[$block findInst u_bank$bank] getBBox]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lassign [open_band [$block findInst u_bank$bank] M6] band_low band_high
+    lappend crossings \
+      "over u_bank$bank RAM row" M6 x $middle_x $band_low $band_high \
+      "north channel over u_bank$bank" {M2 M4 M6} x $middle_x [$box yMax] $notch_y \
+      "south channel under u_bank$bank" {M2 M4 M6} x $middle_x $south_low $south_high
+  }
+
+  # North over the east banks on M7, and into the short leg through the
+  # strip west of u_bank3.
+  foreach bank {2 3} {
+    set box [[$block findInst u_bank$bank] getBBox]
+    lappend crossings "over u_bank$bank" M7 y [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]
+  }
   set bank1 [[$block findInst u_bank1] getBBox]
   set bank2 [[$block findInst u_bank2] getBBox]
-  set south [dict get [top_areas] south]
-  set middle_x [expr {([$bank0 xMin] + [$bank0 xMax]) / 2}]
-
-  lassign [open_band [$block findInst u_bank0] M6] band_low band_high
-  set crossings [list \
-    "over u_bank0 RAM row" M6 x $middle_x $band_low $band_high \
-    "south channel under u_bank0" {M2 M4 M6} x $middle_x [expr {round([lindex $south 1] * $um)}] \
-      [expr {round([lindex $south 3] * $um)}] \
-    "north channel over u_bank0" {M2 M4 M6} x $middle_x [$bank0 yMax] [expr {round([notch_corner y] * $um)}] \
-    "over u_bank1" M7 y [expr {([$bank1 yMin] + [$bank1 yMax]) / 2}] [$bank1 xMin] [$bank1 xMax] \
-    "over u_bank2" M7 y [expr {([$bank2 yMin] + [$bank2 yMax]) / 2}] [$bank2 xMin] [$bank2 xMax]]
+  set bank3 [[$block findInst u_bank3] getBBox]
+  lappend crossings "strip west of u_bank3" {M3 M5 M7} y [expr {([$bank2 yMax] + [$bank3 yMin]) / 2}] \
+    [$bank1 xMax] [$bank2 xMin]
 
   set report [open $::report_dir/$stage.crossings.rpt w]
   set header [format "%-30s %-9s %7s %7s %8s %7s %6s %7s" crossing layers tracks free derated budget nets "use %"]

@@ -8,28 +8,29 @@ if {abs($bank_height - $frontend_height) > 1e-3} {
 set leg_height $bank_height
 
 # LONG LEG
-# West to east: front end, bank 0, bank 1. Each channel is the widest that the
-# partition grid allows within the limit.
+# West to east: front end, bank 0, bank 1, bank 2. Each channel is the widest
+# that the partition grid allows within the limit.
+set long_leg_banks {0 1 2}
 set leg_y $south_channel
 set frontend_x $die_margin_x
-set bank_x(0) [snap_down [expr {$frontend_x + $frontend_width + $channel_limit}] $partition_grid_x]
-set bank_x(1) [snap_down [expr {$bank_x(0) + $bank_width + $channel_limit}] $partition_grid_x]
-set bank_y(0) $leg_y
-set bank_y(1) $leg_y
-set die_x1 [expr {$bank_x(1) + $bank_width + $die_margin_x}]
+set west_edge [expr {$frontend_x + $frontend_width}]
+foreach bank $long_leg_banks {
+  set bank_x($bank) [snap_down [expr {$west_edge + $channel_limit}] $partition_grid_x]
+  set bank_y($bank) $leg_y
+  set west_edge [expr {$bank_x($bank) + $bank_width}]
+}
+set die_x1 [expr {$west_edge + $die_margin_x}]
 set notch_y [snap_up [expr {$leg_y + $leg_height + $north_channel}] $row_height]
 
 # SHORT LEG
-# It rises above bank 1, with the channel west of bank 1 running on north as
-# the strip that the short-leg banks face.
-set short_x [expr {$bank_x(0) + $bank_width}]
-set bank_x(2) $bank_x(1)
-set bank_x(3) $bank_x(1)
-set bank_y(2) [snap_down [expr {$leg_y + $leg_height + $channel_limit}] $partition_grid_y]
-set bank_y(3) [snap_down [expr {$bank_y(2) + $bank_height + $channel_limit}] $partition_grid_y]
+# Bank 3 stands above bank 2. The short leg begins at the east edge of bank 1,
+# so the channel west of bank 2 runs on north as the strip that bank 3 faces.
+set short_x [expr {$bank_x(1) + $bank_width}]
+set bank_x(3) $bank_x(2)
+set bank_y(3) [snap_down [expr {$leg_y + $leg_height + $channel_limit}] $partition_grid_y]
 set die_y1 [expr {$bank_y(3) + $bank_height + $output_band}]
-if {$bank_y(2) < $notch_y} {
-  error "floorplan: bank 2 at $bank_y(2) um reaches below the notch edge at $notch_y um"
+if {$bank_y(3) < $notch_y} {
+  error "floorplan: bank 3 at $bank_y(3) um reaches below the notch edge at $notch_y um"
 }
 
 # OUTLINE
@@ -76,5 +77,5 @@ for {set bank 0} {$bank < 4} {incr bank} {
   place_partition u_bank$bank $bank_x($bank) $bank_y($bank)
 }
 
-puts [format "floorplan: die %.3f x %.3f um, long leg %.3f um tall, notch at x %.3f y %.3f" \
-  $die_x1 $die_y1 $notch_y $short_x $notch_y]
+puts [format "floorplan: die %.3f x %.3f um, long leg %.3f x %.3f um (%.2f:1), notch at x %.3f y %.3f" \
+  $die_x1 $die_y1 $die_x1 $notch_y [expr {$die_x1 / $notch_y}] $short_x $notch_y]

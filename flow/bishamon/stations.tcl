@@ -1,26 +1,29 @@
 # STATION PLAN
 # Per bank, the area of the front-end station and of the bank station. A
-# station starts in its area nearest the pins that it serves, or with ":east"
-# at the area's east end, or with ":bank" nearest the bank's pins. The
-# front-end stations of the far banks stand near the front end, so that the
-# hops into the front end's ports, whose inputs need about 270 ps inside it,
-# are short, and every long hop past u_bank0 runs from flop to flop. Bank 1's
-# stands west of u_bank0 level with the front end's pins for bank 1, and its
-# bank station west of u_bank1 level with the bank's ports. Those of banks 2
-# and 3 stand at the west end of the north channel over u_bank0, and their
-# bank stations at the inside corner and in the strip beside bank 2.
+# station starts in its area nearest the pins that it serves, or with
+# ":band" at the height of the band over its bank's RAM row. Every front-end
+# station stands west of u_bank0 level with the front end's pins for its
+# bank, so that the hops into the front end's ports, whose inputs need about
+# 270 ps inside it, are short, and every long hop runs from flop to flop.
+# The bank stations place each far bank's long hop in its own crossing past
+# u_bank0: bank 1's stands beside its ports, low in the channel west of
+# u_bank1, so that its hop takes the south channel beside the output bus.
+# Bank 2's stands west of u_bank2 at the band's height, level with the front
+# end's pins for bank 2, so that its hop runs over both banks' RAM rows on
+# M6 and its last hop drops to the ports. Bank 3's stands beside its ports in
+# the strip west of u_bank3, and its hop takes the north channel and turns
+# north west of u_bank2.
 #
-# With the front-end stations of all three far banks west of u_bank1, that
-# channel held about 760 flops, and the global router spread their local
-# wiring over the band at u_bank0's east end, which then carried 5 of the
-# crossing nets (top routing record). With bank 1's west of u_bank1 and those
-# of banks 2 and 3 at the east end of the north channel, bank 1's return into
-# the front end missed setup by 75 ps after the repair on global routes.
+# With bank stations beside the ports of banks 1 and 2, bank 2's hop shared
+# the south channel with the output bus and the band over u_bank1 carried 20
+# nets; with those of banks 1 and 2 both at the band's height, the north
+# channel over u_bank0 took 321 nets against its budget of 293 (top
+# placement record).
 set station_plan {
   0 {west_of_bank0 west_of_bank0}
   1 {west_of_bank0 west_of_bank1}
-  2 {over_bank0 corner}
-  3 {over_bank0 west_of_bank2}
+  2 {west_of_bank0 west_of_bank2:band}
+  3 {west_of_bank0 west_of_bank3}
 }
 
 proc pins_of {inst pattern} {
@@ -214,14 +217,17 @@ proc seed_in {insts area anchor} {
 }
 
 # The point that a station starts nearest: the pins that it serves, or with
-# ":east" the east end of its area, or with ":bank" the bank's pins.
-proc station_anchor {area own_pins bank_pins} {
+# ":band" the middle of its area at the height of its bank's band.
+proc station_anchor {area own_pins bank} {
   lassign [split $area :] name anchor_at
   lassign [dict get $::areas $name] x0 y0 x1 y1
   switch -- $anchor_at {
     "" { return [pins_center $own_pins] }
-    east { return [list $x1 [expr {($y0 + $y1) / 2}]] }
-    bank { return [pins_center $bank_pins] }
+    band {
+      set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+      lassign [open_band [[ord::get_db_block] findInst u_bank$bank] M6] low high
+      return [list [expr {($x0 + $x1) / 2}] [expr {($low + $high) / 2 / $um}]]
+    }
     default { error "stations: unknown anchor $anchor_at in $area" }
   }
 }
@@ -270,31 +276,34 @@ foreach {bank plan} $station_plan {
     } else {
       lassign [path_stations $bank_pins forward] bank_side frontend_side
     }
-    seed_in $frontend_side $near_frontend [station_anchor $near_frontend $frontend_pins $bank_pins]
-    seed_in $bank_side $near_bank [station_anchor $near_bank $bank_pins $bank_pins]
+    seed_in $frontend_side $near_frontend [station_anchor $near_frontend $frontend_pins $bank]
+    seed_in $bank_side $near_bank [station_anchor $near_bank $bank_pins $bank]
   }
 
   # The reset stations lead from the pin register to the bank, and both start
   # at the end of their channel nearest the bank.
   set reset_pin [pins_of u_bank$bank rst_n]
   lassign [path_stations $reset_pin backward] bank_side frontend_side
-  seed_in $frontend_side $near_frontend [station_anchor $near_frontend $reset_pin $reset_pin]
-  seed_in $bank_side $near_bank [station_anchor $near_bank $reset_pin $reset_pin]
+  seed_in $frontend_side $near_frontend [station_anchor $near_frontend $reset_pin $bank]
+  seed_in $bank_side $near_bank [station_anchor $near_bank $reset_pin $bank]
 }
 
-# Output lanes: the first station in the south channel under the foot of the
-# short leg, the second at the inside corner.
-set foot [area_center [dict get $areas west_of_bank1]]
+# Output lanes: the first station in the south channel, a third of the way
+# from the front end's output pins to the output stage, the second at the
+# inside corner.
 set stage [area_center [dict get $areas output]]
+lassign [pins_center [pins_of u_frontend out_data*]] pins_x pins_y
+set third [expr {(abs([lindex $stage 0] - $pins_x) + abs([lindex $stage 1] - $pins_y)) / 3}]
+set first_anchor [list [expr {$pins_x + $third}] $pins_y]
 for {set lane 0} {$lane < 4} {incr lane} {
   set pins [concat [bit_pins u_frontend out_valid $lane 1] \
     [bit_pins u_frontend out_data [expr {42 * $lane}] 42]]
   lassign [path_stations $pins forward] first second
-  seed_in $first south $foot
+  seed_in $first south $first_anchor
   seed_in $second corner $stage
   lassign [path_stations [bit_pins u_frontend out_credit $lane 1] backward] last before
   seed_in $before corner $stage
-  seed_in $last south $foot
+  seed_in $last south $first_anchor
 }
 
 set frontend_reset [path_stations [pins_of u_frontend rst_n] backward]
