@@ -2,14 +2,13 @@ LEVELS := bishamon_bank bishamon_frontend bishamon
 BUILD := build
 export BUILD
 THREADS ?= 4
-# Placement repeats exactly only at a fixed thread count. The partitions'
-# recorded layouts come out of the place and route stages at 6 threads (a
-# clean run at 6 rebuilt them byte for byte) and the top's at 8, so those
-# stages run at these counts unless PNR_THREADS or TOP_THREADS is given. The
-# top's global placement still varies slightly between runs at 8.
-# THREADS sets the other tools.
+# Placement repeats exactly only at a fixed thread count. The place and
+# route stages run at 6 threads unless PNR_THREADS or TOP_THREADS is given: a
+# clean run at 6 rebuilt the partitions byte for byte, and two placements of
+# the top from one floorplan at 6 gave the same databases. THREADS sets the
+# other tools.
 PNR_THREADS ?= 6
-TOP_THREADS ?= 8
+TOP_THREADS ?= 6
 
 export TMPDIR := /tmp
 

@@ -109,9 +109,13 @@ proc flop_nets {flops direction} {
   return $nets
 }
 
-# Both stations of one path, from the pins at its sending end.
+# Both stations of one path, from the pins at its sending end. The nets are
+# kept in the order of the pins: sorted as database handles, whose text is an
+# address, they came out in another order in each run, and so did the packed
+# stations and the whole placement after them (top placement record).
 proc path_stations {pins direction} {
-  set nets [lsort -unique [lmap iterm $pins {$iterm getNet}]]
+  set nets [dict values [dict create {*}[concat {*}[lmap iterm $pins {
+    list [[$iterm getNet] getName] [$iterm getNet]}]]]]
   set first [next_flops $nets $direction]
   set second [next_flops [flop_nets [lindex $first 0] $direction] $direction]
   if {[llength [lindex $first 0]] == 0 || [llength [lindex $second 0]] == 0} {
