@@ -323,13 +323,31 @@ proc balance_partition_clocks {corner} {
     dict set arrivals clkbuf_registers $registers
     dict for {name arrival} $arrivals {
       if {$target - $arrival <= $balance_tolerance} continue
-      delay_input [expr {$name eq "clkbuf_registers" ? "$name/A" : "clkbuf_pin_$name/A"}] \
-        [delay_steps [expr {$target - $arrival}]]
-      incr inserted [delay_steps [expr {$target - $arrival}]]
+      set pins [expr {$name eq "clkbuf_registers" ? [lmap root [register_roots] {string cat $root /A}] \
+        : [list clkbuf_pin_$name/A]}]
+      foreach pin $pins {
+        delay_input $pin [delay_steps [expr {$target - $arrival}]]
+        incr inserted [delay_steps [expr {$target - $arrival}]]
+      }
     }
     estimate_parasitics -placement
   }
   error "clock: the partitions and the registers are still apart after $balance_limit passes"
+}
+
+# The registers' root buffer and its clones. On a long L the tree builder
+# clones the root to reach area roots far apart and drives each clone from
+# the port, so a delay in front of the root alone leaves the clones' areas
+# early: on the first tree of the four-in-a-row outline it put the western
+# areas 270 ps ahead of the eastern ones (top placement record).
+proc register_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clone_\d+_)?clkbuf_registers$} [$inst getName]]} {
+      lappend roots [$inst getName]
+    }
+  }
+  return $roots
 }
 
 # REPORT

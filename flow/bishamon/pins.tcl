@@ -83,11 +83,18 @@ set die_x1 [expr {[[$block getDieArea] xMax] / double($um)}]
 place_pin_row $pins north $result_pin_layers [expr {$notch_x + 2.0}] [expr {$die_x1 - 2.0}]
 
 # CLOCK AND SCAN
-# The clock enters at the inside corner, the middle of the L's sinks, with
-# scan_en beside it. Chains enter at the west end beside the front end's scan
-# pins and leave on the short leg's notch edge beside bank 3, where the top's
-# own flops end each chain.
-place_notch_pins {clk scan_en} $side_pin_layer west $notch_x [expr {$notch_y + 1.0}] [expr {$notch_y + 3.0}]
+# The clock enters on the long leg's notch edge over the channel between
+# bank 0 and bank 1, the middle of the L's sinks, with scan_en beside it. At
+# the inside corner, 530 um from the front end's clock pin, the top's
+# registers needed about 170 ps of delay buffers to meet the front end at SS,
+# and at FF the partitions' registers then came 25 to 45 ps after them, which
+# left hold on the lane inputs missed (top placement record). Chains enter at
+# the west end beside the front end's scan pins and leave on the short leg's
+# notch edge beside bank 3, where the top's own flops end each chain.
+lassign [partition_box u_bank0] bank0_x0 bank0_y0 bank0_x1 bank0_y1
+lassign [partition_box u_bank1] bank1_x0 bank1_y0 bank1_x1 bank1_y1
+set middle [expr {($bank0_x1 + $bank1_x0) / 2}]
+place_notch_pins {clk scan_en} $clock_pin_layer north $notch_y [expr {$middle - 1.0}] [expr {$middle + 1.0}]
 lassign [partition_box u_frontend] fe_x0 fe_y0 fe_x1 fe_y1
 place_pin_row [bus_bits scan_in 0 7] west $side_pin_layer 2.0 [expr {$fe_y0 - 1.0}]
 lassign [partition_box u_bank3] bank_x0 bank_y0 bank_x1 bank_y1

@@ -24,6 +24,7 @@ set tap_distance 25
 # PINS
 set result_pin_layers {M5 M3}
 set side_pin_layer M4
+set clock_pin_layer M5
 
 # POWER
 set rail_pitch 0.54
