@@ -269,8 +269,8 @@ proc report_crossings {guides stage} {
       "south channel under u_bank$bank" {M2 M4 M6} x $middle_x $south_low $south_high
   }
 
-  # North over the east banks on M7, and into the short leg through the
-  # strip west of u_bank3.
+  # North over the east banks on M7, up the channel west of u_bank2, and
+  # into the short leg through the strip west of u_bank3.
   foreach bank {2 3} {
     set box [[$block findInst u_bank$bank] getBBox]
     lappend crossings "over u_bank$bank" M7 y [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]
@@ -278,8 +278,9 @@ proc report_crossings {guides stage} {
   set bank1 [[$block findInst u_bank1] getBBox]
   set bank2 [[$block findInst u_bank2] getBBox]
   set bank3 [[$block findInst u_bank3] getBBox]
-  lappend crossings "strip west of u_bank3" {M3 M5 M7} y [expr {([$bank2 yMax] + [$bank3 yMin]) / 2}] \
-    [$bank1 xMax] [$bank2 xMin]
+  lappend crossings \
+    "channel west of u_bank2" {M3 M5 M7} y [expr {([$bank2 yMin] + [$bank2 yMax]) / 2}] [$bank1 xMax] [$bank2 xMin] \
+    "strip west of u_bank3" {M3 M5 M7} y [expr {([$bank2 yMax] + [$bank3 yMin]) / 2}] [$bank1 xMax] [$bank2 xMin]
 
   set report [open $::report_dir/$stage.crossings.rpt w]
   set header [format "%-30s %-9s %7s %7s %8s %7s %6s %7s" crossing layers tracks free derated budget nets "use %"]
