@@ -11,6 +11,10 @@ PARTITION_LEVELS = ("bishamon_bank", "bishamon_frontend")
 # The specification's floorplan section: SLVT within 25% of cells.
 SLVT_LIMIT_PCT = 25.0
 CHANNEL_TOLERANCE_UM = 0.0015
+# The specification's floorplan section: a long leg of about 3.5:1, taken as
+# within 0.2 of it.
+LONG_LEG_ASPECT = 3.5
+LONG_LEG_TOLERANCE = 0.2
 SLEW_CORNERS = ("SS", "TT", "FF")
 
 
@@ -135,6 +139,24 @@ def channels(results, figures, floorplan, setup):
                     f"{width:.3f} um, limit {limit} um" + (", " + ", ".join(faults) if faults else ""))
 
 
+# LONG LEG
+def long_leg(results, figures):
+    value = figures["bishamon"].get("long_leg_um")
+    if value is None:
+        results.add("ERROR", "long_leg_aspect", "the top's figures give no long leg")
+        return
+    match = re.fullmatch(r"([\d.]+),([\d.]+)", value)
+    if not match or float(match.group(2)) <= 0:
+        results.add("ERROR", "long_leg_aspect", f"unparsed long leg {value!r}")
+        return
+    width, height = float(match.group(1)), float(match.group(2))
+    aspect = width / height
+    ok = abs(aspect - LONG_LEG_ASPECT) <= LONG_LEG_TOLERANCE
+    results.add("PASS" if ok else "FAIL", "long_leg_aspect",
+                f"long leg {width:.3f} x {height:.3f} um is {aspect:.2f}:1, "
+                f"target {LONG_LEG_ASPECT}:1 +- {LONG_LEG_TOLERANCE} ({figures['bishamon']['stage']})")
+
+
 # SLVT SHARE
 def slvt(results, figures):
     top = figures["bishamon"]
@@ -241,6 +263,7 @@ def main():
             return 1
         utilization(results, arguments.out, figures)
         channels(results, figures, arguments.floorplan, arguments.setup)
+        long_leg(results, figures)
         slvt(results, figures)
     clock_slew(results, arguments.out, arguments.constraints, arguments.source)
 

@@ -54,6 +54,27 @@ if {[catch {
   lappend figures cells $cells slvt_cells $slvt_cells std_area_um2 [format %.1f $area] \
     slvt_area_um2 [format %.1f $slvt_area]
 
+  # LONG LEG
+  # The top's die is an L whose long leg runs along the south edge, the
+  # whole width of the die and as tall as the inside corner.
+  if {$level eq "bishamon"} {
+    set points [[$block getDieAreaPolygon] getPoints]
+    set widths {}
+    set heights {}
+    for {set i 0} {$i < [$points size]} {incr i} {
+      lappend widths [[$points get $i] getX]
+      lappend heights [[$points get $i] getY]
+    }
+    set widths [lsort -integer -unique $widths]
+    set heights [lsort -integer -unique $heights]
+    if {[llength $widths] != 3 || [llength $heights] != 3} {
+      error "the top's die is not an L ([llength $widths] x and [llength $heights] y positions)"
+    }
+    set die [$block getDieArea]
+    lappend figures long_leg_um [format %.3f,%.3f [expr {[$die dx] / $um}] \
+      [expr {([lindex $heights 1] - [lindex $heights 0]) / $um}]]
+  }
+
   # CHANNELS
   # Plain channels are the gaps between two partitions that face each other
   # with no partition between them.

@@ -137,18 +137,18 @@ levels=$out/levels
 rm -rf "$levels"
 mkdir -p "$levels"
 figures() {
-  local level=$1 cells=$2 slvt=$3 channels=$4
+  local level=$1 cells=$2 slvt=$3 channels=$4 long_leg=${5-542.970,149.040}
   {
     printf '%s\t%s\n' level "$level" stage 6_final utilization_pct 50.0 cells "$cells" slvt_cells "$slvt" \
       std_area_um2 1000.0 slvt_area_um2 100.0 channels "$channels"
     if [ "$level" = bishamon ]; then
-      printf '%s\t%s\n' partition_u_frontend 0.864,12.960,105.408,138.240 \
+      printf '%s\t%s\n' long_leg_um "$long_leg" partition_u_frontend 0.864,12.960,105.408,138.240 \
         partition_u_bank0 117.072,12.960,250.938,138.240 partition_u_bank1 262.656,12.960,396.522,138.240 \
-        partition_u_bank2 262.656,149.040,396.522,274.320 partition_u_bank3 262.656,285.120,396.522,410.400
+        partition_u_bank2 408.240,12.960,542.106,138.240 partition_u_bank3 408.240,149.040,542.106,274.320
     fi
   } > "$levels/figures_$level.tsv"
 }
-good_channels="u_bank0|u_bank1 11.718 u_bank1|u_bank2 10.800 u_bank2|u_bank3 10.800 u_frontend|u_bank0 11.664"
+good_channels="u_bank0|u_bank1 11.718 u_bank1|u_bank2 11.718 u_bank2|u_bank3 10.800 u_frontend|u_bank0 11.664"
 figures bishamon 10000 100 "$good_channels"
 figures bishamon_bank 25000 500 ""
 figures bishamon_frontend 30000 600 ""
@@ -176,8 +176,14 @@ expect_failure own_checks_floorplan_differs "the floorplan note [" \
 grep -v '^``u_' doc/floorplan.rst > "$levels/no_table.rst"
 expect_failure own_checks_floorplan_unparsed "no partition sizes or origins table" \
   python3 scripts/own_checks.py "$levels" --constraints "$levels/constraints" --floorplan "$levels/no_table.rst"
-figures bishamon 10000 100 "u_bank0|u_bank1 12.150 u_bank1|u_bank2 10.800 u_bank2|u_bank3 10.800 u_frontend|u_bank0 11.664"
+figures bishamon 10000 100 "u_bank0|u_bank1 12.150 u_bank1|u_bank2 11.718 u_bank2|u_bank3 10.800 u_frontend|u_bank0 11.664"
 expect_failure own_checks_wide_channel "12.150 um, limit 12.0 um, over the 12.0 um limit" \
+  python3 scripts/own_checks.py "$levels" --constraints "$levels/constraints"
+figures bishamon 10000 100 "$good_channels" 397.386,149.040
+expect_failure own_checks_long_leg "FAIL long_leg_aspect: long leg 397.386 x 149.040 um is 2.67:1" \
+  python3 scripts/own_checks.py "$levels" --constraints "$levels/constraints"
+figures bishamon 10000 100 "$good_channels" ""
+expect_failure own_checks_no_long_leg "ERROR long_leg_aspect: unparsed long leg ''" \
   python3 scripts/own_checks.py "$levels" --constraints "$levels/constraints"
 figures bishamon 10000 100 "$good_channels"
 figures bishamon_bank 25000 9000 ""
