@@ -58,10 +58,12 @@ write_stage 3_place
 # tracks that each bus crossing takes. It is not kept.
 set guides $build_dir/3_place.guides
 set_top_routing_layers
+set bands [open_bands]
 utl::teeStringBegin
-route_globally -congestion_iterations 10 -guide_file $guides \
+global_route -congestion_iterations 10 -guide_file $guides \
   -congestion_report_file $report_dir/3_place.congestion.rpt -allow_congestion -verbose
 set log [utl::teeStringEnd]
+close_bands $bands
 set summary [open $report_dir/3_place.congestion.rpt a]
 puts $summary [join [regexp -all -inline -line {^(?:Layer|M\d|Total) .*$} $log] \n]
 close $summary

@@ -27,8 +27,9 @@ set_top_routing_layers
 set overflow_limit 0
 set guides $build_dir/5_1_grt.guides
 pin_access
+set bands [open_bands]
 utl::teeStringBegin
-route_globally -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
+global_route -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_1_grt.congestion.rpt
 set log [utl::teeStringEnd]
 set overflow [route_overflow $log]
@@ -38,6 +39,7 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_before_repair 10
 puts "route: $overflow overflow edges after global route, $overflow_limit allowed"
 if {$overflow > $overflow_limit} {
+  close_bands $bands
   write_db $build_dir/5_1_grt_failed.odb
   error "flow: global route left $overflow overflow edges, see $report_dir/5_1_grt.congestion.rpt"
 }
@@ -81,7 +83,7 @@ proc repair_on_global_routes {pass} {
   global_connect
   set_dont_touch [get_cells [hold_cells]]
   utl::teeStringBegin
-  route_globally -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
+  global_route -congestion_iterations 30 -guide_file $guides -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
   set overflow [route_overflow [utl::teeStringEnd]]
   estimate_parasitics -global_routing
@@ -103,6 +105,7 @@ for {set pass 1} {$pass <= $route_passes} {incr pass} {
 }
 report_crossings $guides 5_1_grt
 check_guide_layers $guides $max_routing_layer
+close_bands $bands
 
 check_legal
 estimate_parasitics -global_routing

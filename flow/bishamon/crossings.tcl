@@ -142,8 +142,11 @@ proc set_top_routing_layers {} {
 # therefore stand on a copy of their abstract whose M5 obstruction ends at
 # the band, and a blockage of the top closes M5 over the band instead, which
 # the router does not halve M6 under. The copy has the bank's name, ports and
-# timing, and the bank's own abstract is put back before anything else runs,
-# so that the detailed router sees the partition as it is.
+# timing. The bank's own abstract is put back once the stage's global routes
+# are done and before its database is written, so that the detailed router
+# sees the partition as it is. It is swapped once each way: a swap between a
+# global route and a repair on its parasitics stopped the repair on an
+# inconsistent parasitics state (EST-0104).
 proc open_bands {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -207,13 +210,6 @@ proc close_bands {opened} {
     odb::dbMaster_destroy $master
   }
   odb::dbLib_destroy $lib
-}
-
-proc route_globally {args} {
-  set opened [open_bands]
-  catch {global_route {*}$args} message options
-  close_bands $opened
-  return -options $options $message
 }
 
 # Total overflow in the router's final congestion report.
