@@ -48,14 +48,17 @@ Distances
 
 The floorplan gives the lengths that the budgets must cover.
 
-* A request, return or output path has two stations. Placed at the thirds of
-  the route, they cut the longest route (the output bus, about 700 um from the
-  front end's south edge to the output stage on the north edge of the short
-  leg) into segments of about 235 um. We budget 250 um for every segment.
+* A request, return or output path has two stations. The longest route is
+  the output bus, about 690 um from the front end's south edge to the output
+  stage on the north edge of the short leg, and its first station stands a
+  third of the way along. We budget 250 um for a hop between a station and a
+  partition (the longest at placement is that first output hop, 258 um). The
+  hops between two stations run from flop to flop with the whole cycle, up
+  to 341 um.
 * The lane pins sit on the notch edge directly over the front end, so the
   wire from a pin to the front end's port is under 50 um.
 * Scan chains run from partition to partition with no station. Bank ports all
-  sit on the west edge, so the longest link, ``u_bank0`` to ``u_bank1``, is
+  sit on the west edge, so the longest link, from one bank to the next, is
   about 150 um.
 
 Setup budgets

@@ -101,6 +101,21 @@ Findings
        drop and in the channels' track budgets.
      - placement check for unconnected supplies; sign-off grid and ir at the
        top
+   * - B3
+     - With the front end, ``u_bank0`` and ``u_bank1`` in the long leg and
+       125.28 um partitions with a channel on each side, the long leg is
+       397.4 x 149.0 um, 2.7:1 against the specification's about 3.5:1.
+       Partitions short enough for 3.5:1 no longer fit the bank's port row
+       under the RAM halo or the front end's column of reorder RAMs.
+     - medium
+     - Four partitions in the long leg, ``u_bank3`` and the output stage
+       above ``u_bank2``: 543.0 x 149.0 um, 3.64:1, in a bounding box of
+       163,021 um2 under the 175,000 um2 outline goal. Bank 2's buses cross
+       both long-leg banks in the M6 band, and bank 3's turn north west of
+       ``u_bank2``.
+     - own check ``long_leg_aspect`` on the placed top (3.5:1 +- 0.2) and
+       its bad-input case in the own-checks test; crossing report at
+       placement and global route (run top-l4)
    * - R1
      - An old probe sits in a request station while ``rst_n`` is low for one
        edge. The front end restarts its sequence numbers and credits, the

@@ -3,20 +3,20 @@ Top-level floorplan
 
 The top level ``bishamon`` is an L wrapped around the partitioner. The long
 leg runs west to east along the south edge and holds ``u_frontend``,
-``u_bank0`` and ``u_bank1``. The short leg rises from the east end of the long
-leg and holds ``u_bank2``, ``u_bank3`` and the output port stage along its
-north edge. The partitioner sits in the notch. Every partition stands in R0,
-so the four banks share one layout and all face their ports west.
+``u_bank0``, ``u_bank1`` and ``u_bank2``. The short leg rises from the east
+end of the long leg, above ``u_bank2``, and holds ``u_bank3`` and the output
+port stage along its north edge. The partitioner sits in the notch. Every
+partition stands in R0, so the four banks share one layout and all face
+their ports west.
 
 The top's own cells (about 9,900 after synthesis: bus stations, reset
 stations, the output stage and the port gates) sit in the channels between
 the partitions and in the station areas. The scripts are in
 ``flow/bishamon/``. ``make place-bishamon`` writes the floorplan
 (``2_floorplan.odb``) and the placement (``3_place.odb``) from the
-partitions' abstracts and timing views. These are the partition flow's views
-after its clock tree, or with ``TOP_VIEWS=place`` views written from the
-placed partitions, one OpenROAD session a corner and without the SDC's
-driving cells.
+partitions' abstracts and timing views. These are the partition flow's final
+views, or with ``TOP_VIEWS=place`` views written from the placed partitions,
+one OpenROAD session a corner and without the SDC's driving cells.
 
 Outline
 -------
@@ -41,49 +41,60 @@ Widths, west to east along the long leg:
 * ``u_bank0`` 133.866 um
 * channel 11.718 um
 * ``u_bank1`` 133.866 um
+* channel 11.718 um
+* ``u_bank2`` 133.866 um
 * die margin 0.864 um
 
-That gives 397.386 um. Each channel is the widest that the 0.432 um step
+That gives 542.970 um. Each channel is the widest that the 0.432 um step
 allows under the specification's 12 um limit.
 
 Heights, south to north:
 
 * south channel 12.960 um, for the output bus and its first stations
 * long-leg partitions 125.280 um
-* north channel 10.800 um, over the front end and ``u_bank0`` to the notch
-  edge
+* north channel 10.800 um, over the front end, ``u_bank0`` and ``u_bank1``
+  to the notch edge
 
 That gives a long leg 149.040 um tall. The short leg continues above
-``u_bank1`` with ``u_bank2`` (from 149.040 um), a 10.800 um channel,
-``u_bank3`` and a 25.920 um output band.
+``u_bank2`` with ``u_bank3`` (from 149.040 um) and a 25.920 um output band.
 
-The short leg is 146.448 um wide, from the east edge of ``u_bank0`` to the
-east die edge, so the channel west of ``u_bank1`` runs on north as the strip
-that ``u_bank2`` and ``u_bank3`` face.
+The short leg is 146.448 um wide, from the east edge of ``u_bank1`` to the
+east die edge, so the channel west of ``u_bank2`` runs on north as the strip
+that ``u_bank3`` faces.
 
 =========================  =====================
 Outline                    Value
 =========================  =====================
-bounding box               397.386 x 436.320 um
-inside corner (die)        x 250.938, y 149.040
-long leg                   397.386 x 149.040 um
-short leg                  146.448 x 287.280 um
-area of the L              101,298 um2
+bounding box               542.970 x 300.240 um
+inside corner (die)        x 396.522, y 149.040
+long leg                   542.970 x 149.040 um
+short leg                  146.448 x 151.200 um
+area of the L              103,067 um2
+bounding box area          163,021 um2
 =========================  =====================
 
-The long leg is 2.7:1, not the 3.5:1 of the specification. The partitions
-are 125.28 um tall, and the output bus and the crossing need channels under
-and over them, so the long leg cannot be much less than 150 um tall. A leg of
-3.5:1 would need a row of partitions about 90 um tall, which the banks' 84 um
-RAM row and its halo do not allow.
+The long leg is 3.64:1. Its aspect is set by how many partitions stand in
+it, since every partition is 125.28 um tall and needs a channel under it for
+the output bus and one over it for the crossing. With three (the front end,
+``u_bank0`` and ``u_bank1``) the leg was 397.386 um long, 2.7:1. With four it
+is 3.64:1, and the bounding box stays under the 175,000 um2 outline goal of
+the top. The own checks measure the long leg on the placed database and hold
+it to 3.5:1 +- 0.2, which we take for the specification's "about".
+
+Making the partitions shorter instead, about 107 um tall at the same area
+for 3.5:1 with three in the leg, was worked through and not taken. The
+bank's 187 ports then no longer fit one M4 row under the RAM halo, the front
+end's four reorder RAMs no longer fit one column, the tree's nets between
+the bank's pin channels grow by about 10 um on a path with 10 ps of margin,
+and the top's M6 supply pins over each bank fall from 14 pairs to 11.
 
 The north channel holds the lane port buffers, the ``in_ready`` gates and the
-reset pin register over the front end, and over ``u_bank0`` it carries part
-of the crossing to the far banks (see below). The output band is sized for
-the output stage at the placement density. Timing-driven placement still
-draws about a third of the queue entries (650 of the stage's 1,950 named
-cells) down into the strip beside ``u_bank3``, toward the second output
-stations at the inside corner.
+reset pin register over the front end, and over ``u_bank0`` and ``u_bank1``
+it carries bank 3's buses (see below). The output band is sized for the
+output stage at the placement density. Timing-driven placement still draws
+about a quarter of the stage's 1,944 named cells (486 in run top-l4) down
+into the strip beside ``u_bank3``, toward the
+second output stations at the inside corner.
 
 Partitions
 ----------
@@ -94,14 +105,14 @@ Instance        Origin (um)         Orientation
 ``u_frontend``  0.864, 12.960       R0
 ``u_bank0``     117.072, 12.960     R0
 ``u_bank1``     262.656, 12.960     R0
-``u_bank2``     262.656, 149.040    R0
-``u_bank3``     262.656, 285.120    R0
+``u_bank2``     408.240, 12.960     R0
+``u_bank3``     408.240, 149.040    R0
 ==============  ==================  ============
 
 The front end and the long-leg banks stand at one height, because the front
 end's request and return pins for banks 1 to 3 lie level with the banks' RAM
-rows, where the top crosses ``u_bank0`` on M6. The floorplan stops if the two
-partitions differ in height.
+rows, where the top crosses ``u_bank0`` and ``u_bank1`` on M6. The floorplan
+stops if the two partitions differ in height.
 
 Stations
 --------
@@ -120,36 +131,54 @@ Bank                Front-end station                     Bank station
 ``u_bank0``         west of ``u_bank0``                   west of ``u_bank0``
 ``u_bank1``         west of ``u_bank0``, level with the   west of ``u_bank1``, level
                     front end's pins for bank 1           with its ports
-``u_bank2``         north channel over ``u_bank0``, at    inside corner
-                    its west end
-``u_bank3``         north channel over ``u_bank0``, at    strip west of ``u_bank2``
-                    its west end
+``u_bank2``         west of ``u_bank0``, level with the   west of ``u_bank2``, at the
+                    front end's pins for bank 2           band's height
+``u_bank3``         west of ``u_bank0``, level with the   strip west of ``u_bank3``,
+                    front end's pins for bank 3           level with its ports
 ==================  ====================================  ==========================
 
 On a request and a return credit, station 0 is the front-end station. On a
 return and a request credit, station 0 is the bank station. The reset
-stations of a bank use the same two areas. The far banks' front-end stations
-stand near the front end, so that the hops into its ports, whose inputs need
-about 270 ps inside it, are short, and every hop past ``u_bank0`` runs from
-flop to flop with the whole cycle. That hop is about 150 um of wire: bank 1's
-passes under or over ``u_bank0``, and those of banks 2 and 3 run along the
-north channel or the band to the inside corner, where they turn north.
+stations of a bank use the same two areas. Every front-end station stands
+near the front end, so that the hops into its ports, whose inputs need about
+270 ps inside it, are short, and every hop past ``u_bank0`` runs from flop to
+flop with the whole cycle.
 
-Until the top's third routing run, the front-end stations of all three far
-banks stood west of ``u_bank1``. That channel then held about 760 flops, the
-global router spread their local wiring over the band at ``u_bank0``'s east
-end, and the band carried 5 of the crossing nets while 55 edges of overflow
-remained beside the channel. In the third and fourth runs bank 1's stood west
-of ``u_bank1`` and those of banks 2 and 3 at the east end of the north
-channel: the global route had no overflow, but bank 1's return into the front
-end, a hop of about 150 um, missed setup by 75 ps after the repair on global
-routes in the fourth run (top routing record).
+The bank stations give each far bank's long hop a crossing of its own past
+``u_bank0``. Bank 1's hop, from about 64 um high at the front end to its
+ports below 50 um, passes under ``u_bank0`` in the south channel beside the
+output bus. The front end's pins for bank 2 lie at the height of the band
+over the RAM rows, and so does bank 2's bank station, so its hop runs straight
+over both banks on M6, and its last hop drops about 90 um to the bank's
+ports. Bank 3's hop takes the north channel and turns north in the channel
+west of ``u_bank2``. The hops of the requests and returns in run top-l4's
+placement, from the centre of the pins to the centre of each station block:
 
-The output lanes take their first station in the south channel under the foot
-of the short leg and the second at the inside corner. That splits the route
-from the front end's south pins to the output stage into segments of about
-190, 200 and 280 um. The output stage fills the output band under the result
-pins, with part of its queue entries in the strip below.
+===========  ==============  =============  ==========
+Bank         Front-end side  Long hop       Bank side
+===========  ==============  =============  ==========
+``u_bank1``  5 to 8 um       181 to 183 um  5 to 7 um
+``u_bank2``  4 to 6 um       294 to 316 um  69 to 93 um
+``u_bank3``  5 to 6 um       337 to 341 um  5 to 6 um
+===========  ==============  =============  ==========
+
+The longest, 341 um, is inside the 400 um for which the port budgets give a
+station's clock to D pin as 276 ps.
+
+With bank stations beside the ports of banks 1 and 2, bank 2's hop shared
+the south channel with the output bus, the band over ``u_bank1`` carried 20
+nets, and 366 edges of overflow remained beside those stations. With both
+at the band's height, bank 1's hop left the band for the north channel over
+``u_bank0``, which then carried 321 nets against its budget of 293 (top
+placement record). Before this outline the front-end stations of banks 2
+and 3 stood at the west end of the north channel over ``u_bank0``, and the
+band carried 11 nets (top-route-6).
+
+The output lanes take their first station in the south channel, a third of
+the way from the front end's output pins to the output stage, and the second
+at the inside corner. That splits the route into segments of about 215 to
+260, 315 and 145 to 190 um. The output stage fills the output band under the
+result pins, with part of its queue entries in the strip below.
 
 Pins
 ----
@@ -176,27 +205,33 @@ Lane   ``in_valid``    ``in_data``                       ``in_ready``
 Within a lane the data bits rise from west to east. ``rst_n`` is at x =
 48.208 um on M7.
 
-Result pins, on the short leg's north edge at y = 436.32 um, lane-major from
+Result pins, on the short leg's north edge at y = 300.24 um, lane-major from
 west to east on M5 and M3 in turn:
 
 =====  ==============  ================================  ==============
 Lane   ``res_valid``   ``res_data``                      ``res_ready``
 =====  ==============  ================================  ==============
-0      253.452         [0] 253.449 to [63] 287.868       287.865
-1      289.260         [64] 289.161 to [127] 323.676     323.649
-2      324.636         [128] 324.657 to [191] 359.436    359.433
-3      360.396         [192] 360.441 to [255] 394.812    394.857
+0      399.036         [0] 399.033 to [63] 433.404       433.449
+1      434.748         [64] 434.745 to [127] 469.164     469.233
+2      470.220         [128] 470.241 to [191] 505.068    505.017
+3      506.028         [192] 506.025 to [255] 540.444    540.441
 =====  ==============  ================================  ==============
 
 The lane pin positions follow the front end's pins and move with them. The
 result pins are spread evenly over the short leg and move only with its
 width.
 
-The clock enters on M4 at the inside corner (x = 250.938 um, y = 150.54 um),
-which is the middle of the L's sinks, with ``scan_en`` beside it.
+The clock enters on M5 on the long leg's notch edge over the channel
+between ``u_bank0`` and ``u_bank1`` (x = 256.38 um), the middle of the L's
+sinks, with ``scan_en`` beside it (x = 257.34 um). At the inside corner,
+530 um from the front end's clock pin, the top's registers needed about
+170 ps of delay buffers to meet the front end at SS, and at FF the
+partitions' registers then came 25 to 45 ps after them, which left hold on
+the lane inputs missed by up to 17.9 ps after the tree (top placement
+record).
 ``scan_in[7:0]`` enter on the long leg's west edge in the south channel,
 beside the front end's scan pins. ``scan_out[7:0]`` leave on the short leg's
-notch edge beside ``u_bank3`` (y = 285.7 to 294.5 um), where each chain ends
+notch edge beside ``u_bank3`` (y = 149.6 to 158.5 um), where each chain ends
 after the top's own flops.
 
 Crossings and track budgets
@@ -211,84 +246,94 @@ use: a request channel is 115 wires, a return channel 51 and an output lane
 
 Past ``u_bank0`` go the requests and returns of banks 1 to 3 (3 x 115 +
 3 x 51), their six credit wires and the eight scan joins from ``u_bank0`` to
-``u_bank1``, 512 wires. They can take the M6 band over the bank's RAM row or
-the north channel. The output bus (4 x 43 and 4 credits, 176 wires) runs
-east in the south channel and north over the short leg on M7, next to the
-channel of ``u_bank3`` (115 + 51 + 2, its reset and eight scan joins).
+``u_bank1``, 512 wires. Past ``u_bank1`` go those of banks 2 and 3 and the
+scan joins to ``u_bank2``, 344 wires. Each can take the M6 band over the
+bank's RAM row, the north channel or the south channel. The output bus (4 x
+43 and 4 credits, 176 wires) runs east in the south channel, rises in the
+channel west of ``u_bank2`` to the inside corner and continues north over
+``u_bank3`` on M7.
 
 The band runs from the bank's M6 obstruction (75.60 um into the bank) to its
 north edge, 49.68 um. Below it the bank keeps M6 over the lower part of its
 RAM row, where the nets between its two pin channels cross the middle pair
 (the bank routing record gives the reason). The bank's thinned straps (one
 pair in every 16.2 um) take 33 of the band's 776 M6 tracks. The channels are
-counted on M2, M4 and M6, less the top's rails and straps. Over the short-leg
-banks the top's M7 straps (0.288 um every 5.4 um a pair) take 276 of 2,092
-tracks (the figures below are from the crossing report of top-route-5).
+counted on M2, M4 and M6, less the top's rails and straps, and the vertical
+channel and strip on M3, M5 and M7. Over the short-leg bank the top's M7
+straps (0.288 um every 5.4 um a pair) take 276 of 2,092 tracks.
 
 ================================  =========  =======  ========  ======
 Crossing                          Layers     Free     Derated   Budget
 ================================  =========  =======  ========  ======
-band over ``u_bank0``             M6         747      560       392
-north channel over ``u_bank0``    M2 M4 M6   559      419       293
-south channel under ``u_bank0``   M2 M4 M6   678      508       355
-over ``u_bank1``                  M7         1,816    1,362     953
-over ``u_bank2``                  M7         1,816    1,362     953
+band over a long-leg bank         M6         747      560       392
+north channel over a bank         M2 M4 M6   559      419       293
+south channel under a bank        M2 M4 M6   678      508       355
+channel west of ``u_bank2``       M3 M5 M7   702      526       368
+over ``u_bank3``                  M7         1,816    1,362     953
 ================================  =========  =======  ========  ======
 
-The 512 wires past ``u_bank0`` take 52% of the band and the north channel
-together, the output bus 35% of the south channel, and the short leg at most
-26% of M7. The front end's far-bank pins span the RAM row's height below the
-band as well (36.7 to 122 um in the front end), so part of those wires must
-rise in the channel west of ``u_bank0`` to reach the band.
+The station plan gives each far bank's long hop a crossing of its own
+(Stations): bank 1's takes the south channel under ``u_bank0`` beside the
+output bus, 342 wires or 67% of its derated tracks, bank 2's the band over
+both banks (166 wires, 30%), and bank 3's the north channel (168 wires,
+40%). The front end's pins for bank 2 lie at the band's height, and those
+for bank 3 rise to the north channel in the channel west of ``u_bank0``.
 
-Measured on the routed partitions' views, the band does not serve as
-planned. In top-route-2 the global router put 5 nets on it, the north
-channel took 342 against its budget of 293, and 55 edges of overflow
-remained beside the channel between ``u_bank0`` and ``u_bank1``. With the
-stations moved (Stations), top-route-5 routes with no overflow, but the
-band carries 16 nets and the north channel 355, 85% of its derated tracks
-against the 70% budget; the south channel carries 287. Top-route-6 is much
-the same: band 11, north channel 352 (84%), south channel 290. The router halves M6
-over the bank's M5 obstruction, and so prefers the channel (top routing
-record, third run). The budgets are therefore not met by the router, and the
-miss is listed.
-
-The requests and returns of banks 2 and 3 turn north in the channel west of
-``u_bank1``, which continues as the strip beside the short-leg banks. Its
-11.7 um hold 325 M3, 244 M5 and 183 M7 tracks, and M7 over ``u_bank1`` and
-``u_bank2`` beside it is free, so the turn needs no budget of its own.
-
-The global router sees less than this in two places, and the placement
-stage's estimate allows for both:
+The global router sees less than this in two places, and the top's global
+routes allow for both:
 
 * It copies a partition's obstructions on the layer below its top layer onto
   the top layer, which closes M7 over the banks' logic (their lower 36.7 um)
-  and with it every vertical route over the short leg. The estimate routes
-  with M8 as a top layer of no capacity, so that M7 stays open.
-* It halves M6 over a partition's M5 obstruction, so over the RAM row it
-  counts about 3 tracks in a 0.57 um cell where 6.7 are left after derating.
-  Left to itself it then takes the channels beside ``u_bank0`` past their
-  budget. M4 and M6 in those channels are held to 70% of their derated
-  tracks, and the rest of the crossing takes the band.
+  and with it every vertical route over the short leg. The top routes with
+  M8 as a top layer of no capacity, so that M7 stays open.
+* It takes M6 for a layer of wide vias and halves it wherever a macro
+  obstructs M5, so over the RAM row it counts about 3 tracks in a 0.57 um
+  cell where 6.7 are left after derating. Left to itself it then takes the
+  channels past their budget: in top-route-6 the band over ``u_bank0``
+  carried 11 nets and the north channel 352, 84% of its derated tracks. For
+  a stage's global routes, and the repairs between them, the banks therefore
+  stand on a copy of their abstract whose M5 obstruction ends at the band,
+  with a blockage of the top on M5 over the band. The bank's own abstract is
+  put back before the stage's database is written
+  (``flow/bishamon/crossings.tcl``).
+
+The resizer puts a repeater where its wire needs one, which on a long hop
+is often over a bank, and legalization then takes it to the nearest row: for
+a hop at the band's height that is the north channel, and the global route
+follows the repeaters there. The top therefore moves a repeater that lies
+over a partition along its wires to the partition's nearer edge before it is
+legalized, so that the hop's repeaters stand in the channels between the
+banks. The repeaters that timing-driven global placement inserts are placed
+by the placer itself and still gather in the north channel, which is why
+bank 1's hop is given the south channel (Stations).
 
 After placement the estimate gives, for each crossing, the nets that cross
-it (``reports/3_place.crossings.rpt``). These figures are from the top's
-placement with the earlier band, which covered the whole RAM row (987
-derated tracks):
+it (``reports/3_place.crossings.rpt``), and the global route stage gives
+the same from its routes (``reports/5_1_grt.crossings.rpt``). These figures
+are from run top-l4, the first placement of this outline to reach global
+routing:
 
-================================  ======  ======
-Crossing                          Nets    Use
-================================  ======  ======
-band over ``u_bank0``             102     10.3%
-north channel over ``u_bank0``    266     63.5%
-south channel under ``u_bank0``   242     47.6%
-over ``u_bank1``                  57      3.9%
-over ``u_bank2``                  110     7.5%
-================================  ======  ======
+================================  ============  ============
+Crossing                          Placement     Global route
+================================  ============  ============
+band over ``u_bank0``             200, 35.7%    146, 26.1%
+north channel over ``u_bank0``    195, 46.5%    246, 58.7%
+south channel under ``u_bank0``   271, 53.3%    274, 53.9%
+band over ``u_bank1``             168, 30.0%    167, 29.8%
+north channel over ``u_bank1``    198, 47.3%    204, 48.7%
+south channel under ``u_bank1``   118, 23.2%    122, 24.0%
+channel west of ``u_bank2``       322, 61.2%    323, 61.4%
+strip west of ``u_bank3``         142, 27.0%    133, 25.3%
+over ``u_bank2``                  8, 0.6%       8, 0.6%
+over ``u_bank3``                  110, 8.1%     109, 8.0%
+================================  ============  ============
 
-Use is of the derated tracks. Some of the output bus rises in the strip
-rather than over ``u_bank1``, and the channels also carry local nets of the
-stations.
+Use is of the derated tracks, and the channels also carry local nets of the
+stations and repeaters. Every crossing is within its budget of 70%, with no
+overflow, before and after the global route stage's three repair passes,
+which took the north channel over ``u_bank0`` from 194 to 246 nets and the
+band from 206 to 146. Top-route-6, on the earlier outline, had the band over
+``u_bank0`` at 11 nets and the north channel at 352 (84%).
 
 Power grid
 ----------
@@ -330,9 +375,8 @@ are cut at a pitch of 0.078 um and 0.114 um.
 VDD and VSS are fed at modelled bumps on M9. Each net's bumps stand on a
 50 um lattice, VSS half a pitch off from VDD in both directions, wherever a
 whole 16 um pad lies inside the L. The lattice is centred on the long leg, so
-that both nets get the same number of bumps across it: VDD at (11.19 + 50i,
-12.02 + 50j) um and VSS at (36.19 + 50i, 37.02 + 50j) um, 42 VDD and 39 VSS
-bumps. At a 6.25 um pitch, two or three straps of a net pass under each pad.
+that both nets get the same number of bumps across it: VDD at (8.985 + 50i,
+12.02 + 50j) um and VSS at (33.985 + 50i, 37.02 + 50j) um, 42 of each. At a 6.25 um pitch, two or three straps of a net pass under each pad.
 A bump is modelled as feed points on those straps at the pad's centre line
 and a third of the pad above and below it, because M9 is thin enough that
 one point per bump overstates the drop. ``make bumps-bishamon`` writes the
@@ -350,24 +394,27 @@ timed by their views. It buffers the ports, places the top's cells
 timing-driven, stitches the top's flops into the chains, repairs slew,
 capacitance and setup, and legalizes.
 
-Results at SS, with views from the placed partitions (``TOP_VIEWS=place``):
+Results at SS of run top-l4, with the partition flow's final views of the
+bank (route-6) and the front end (route-3), clocks ideal:
 
 =======================  ========================================
 Figure                   Value
 =======================  ========================================
-worst setup slack        +60.0 ps (``rst_n`` to ``in_ready[3]``)
+worst setup slack        +32.7 ps (top reset register to lane 2's
+                         queue index in the output stage)
 total negative slack     0
-instances                17,172
-row utilization          12.9%
-global route overflow    143 edges after 10 iterations
-run time, 4 threads      1.5 min floorplan, 5.6 min placement
+instances                18,135
+row utilization          12.3%
+global route overflow    0 edges after 10 iterations
+run time, 6 threads      1.4 min floorplan, 2.1 min placement
 =======================  ========================================
 
-The views come from the partitions before their clock trees, so these
-figures assume ideal clocks at both levels. The global route of the estimate
-takes about 3.4 min of the placement stage. Repeated runs differ by a few
-tenths of a picosecond and a few tens of overflow edges, because the
-multi-threaded placer does not repeat itself exactly.
+The placement repeats exactly: two placements from one floorplan at 6
+threads gave byte-identical ``3_1_place_gp.odb`` and ``3_place.odb``. The
+top's stages therefore run at 6 threads (``TOP_THREADS``). Before, the
+seeding of the stations sorted each path's nets as database handles, whose
+text is an address, so the stations were packed in another order in each run
+(top placement record).
 
 Polygon die
 -----------

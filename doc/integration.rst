@@ -30,8 +30,8 @@ SDC                    ``constraints/bishamon.func.sdc`` and
 Outline and pins
 ----------------
 
-The die is an L of 397.4 x 436.3 um in its bounding box, with the inside
-corner at (250.9, 149.0) um. Both pin orders are lane-major and are tabled in
+The die is an L of 543.0 x 300.2 um in its bounding box, with the inside
+corner at (396.5, 149.0) um. Both pin orders are lane-major and are tabled in
 the top-level floorplan note (section Pins):
 
 * The operation lanes, ``in_ready`` and ``rst_n`` are on the notch edge of the
@@ -39,8 +39,9 @@ the top-level floorplan note (section Pins):
   partitioner.
 * The result lanes are on the north edge of the short leg, lane 0 westmost.
   The aggregation unit is reached from there.
-* ``clk`` and ``scan_en`` enter at the inside corner, ``scan_in`` on the west
-  edge and ``scan_out`` on the notch edge of the short leg.
+* ``clk`` and ``scan_en`` enter on the notch edge of the long leg between
+  ``u_bank0`` and ``u_bank1``, ``scan_in`` on the west edge and ``scan_out``
+  on the notch edge of the short leg.
 
 Timing at the ports
 -------------------

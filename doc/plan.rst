@@ -297,10 +297,11 @@ in the front-end section above.
 Floorplan
 ---------
 
-The outline is an L around the partitioner. The front end, ``u_bank0`` and
-``u_bank1`` stand west to east along the long leg, and ``u_bank2``,
-``u_bank3`` and the output port stage rise from its east end. Every partition
-stands in R0, so the four banks share one layout and face their ports west.
+The outline is an L around the partitioner. The front end, ``u_bank0``,
+``u_bank1`` and ``u_bank2`` stand west to east along the long leg, which is
+then 3.64:1, and ``u_bank3`` and the output port stage rise above
+``u_bank2`` at its east end. Every partition stands in R0, so the four banks
+share one layout and face their ports west.
 Channels between partitions are 10.8 to 11.7 um, under the specification's
 12 um. The top-level floorplan note derives the outline, the positions, the
 pin orders and the track budget of every bus crossing.

@@ -298,3 +298,23 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers
      - 67% of the core in cells and RAMs
      - bank_routing.rst
+   * - 2026-12-26 top-l4 trials
+     - bishamon
+     - placement, five station, router and repeater plans on the outline with four partitions in the long leg
+     - +8.9 to +53.5 (ideal clocks)
+     - 0
+     - not run
+     - 848, 366, 0, 0, 0 (estimate)
+     - not run
+     - 12.3% of rows
+     - top_placement.rst
+   * - 2026-12-26 top-l4
+     - bishamon
+     - global route; the stage stopped at its setup floor, no detailed route
+     - +32.7 placed (ideal clocks), -11.6 after the tree, -29.2 at global route (``res_ready[3]``)
+     - -814.0 at global route
+     - +10.0 after the tree, +6.6 at global route
+     - 0
+     - not run
+     - 14.8% of rows; bounding box 163,021 um2, long leg 3.64:1
+     - top_placement.rst

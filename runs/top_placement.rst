@@ -38,3 +38,179 @@ lower than 149 um. This stands as a miss in signoff/pending.
 
 Not run: the top's clock tree (it needs the partitions' views after their
 own trees), routing, IR drop and the sign-off run.
+
+Four partitions in the long leg (run top-l4)
+--------------------------------------------
+
+The floorplan now stands the front end and banks 0 to 2 in the long leg and
+bank 3 with the output stage above bank 2 ("Top-level floorplan"). The top
+was taken through its floorplan, placement, clock tree and global route
+stages (``make global-route-bishamon``, 6 threads) in a build folder of its
+own, on the partition flow's final views of the bank (route-6) and the front
+end (route-3). No detailed route was run.
+
+::
+
+   floorplan: die 542.970 x 300.240 um, long leg 542.970 x 149.040 um (3.64:1), notch at x 396.522 y 149.040
+   PASS long_leg_aspect: long leg 542.970 x 149.040 um is 3.64:1, target 3.5:1 +- 0.2 (3_place)
+   bumps: 42 VDD bumps
+   bumps: 42 VSS bumps
+
+Crossings
+~~~~~~~~~
+
+The first placement stood every front-end station west of ``u_bank0`` and
+every bank station beside its ports, with the global router's earlier
+settings (M6 left underated, the band halved by the router). Each later
+trial changed one thing on the same floorplan. Nets at
+placement's estimate, use of derated tracks in brackets:
+
+=========================  ============  ============  ============  ============  ========
+Trial                      Band over     North over    Band over     North over    Overflow
+                           ``u_bank0``   ``u_bank0``   ``u_bank1``   ``u_bank1``   edges
+=========================  ============  ============  ============  ============  ========
+router as before           67 (12%)      234 (56%)     11 (2%)       162 (39%)     848
+band opened for the        158 (28%)     169 (40%)     20 (4%)       162 (39%)     366
+router
+banks 1 and 2 stationed    196 (35%)     311 (74%)     73 (13%)      271 (65%)     0
+at the band's height
+and repeaters kept off     183 (33%)     321 (77%)     130 (23%)     227 (54%)     0
+the partitions
+bank 1 beside its ports,   200 (36%)     195 (47%)     168 (30%)     198 (47%)     0
+bank 2 at the band
+=========================  ============  ============  ============  ============  ========
+
+With the band halved, the router put bank 2's buses in the south channel
+beside the output bus and bank 3's in the north channel, and the overflow
+lay beside the bank stations west of ``u_bank1`` and ``u_bank2``. With the
+band opened and bank 2's station at the band's height, its hop ran over both
+RAM rows, but the repeaters of the long hops were placed in the north
+channel and the hops followed them there. The timing-driven placement keeps
+the repeaters that its repair inserts and spreads them into the nearest free
+rows. Two ways to have fewer of them were tried and not kept: with
+``-keep_resize_below_overflow 0`` the repair after placement inserted 4,815
+buffers and left 1,358 edges of overflow, and estimating the top's wires on
+M6 changed the repair's count little (3,982 against 4,740 in the first
+timing-driven iteration). The last row is the plan that stands: bank 1's hop
+takes the south channel, bank 2's the band and bank 3's the north channel.
+
+After the global route stage's repair passes every crossing is still within
+its 70% (``reports/5_1_grt.crossings.rpt``):
+
+::
+
+   crossing                       layers     tracks    free  derated  budget   nets   use %
+   over u_bank0 RAM row           M6            777     747      560     392    146   26.1%
+   north channel over u_bank0     M2/M4/M6      608     559      419     293    246   58.7%
+   south channel under u_bank0    M2/M4/M6      741     678      508     355    274   53.9%
+   over u_bank1 RAM row           M6            777     747      560     392    167   29.8%
+   north channel over u_bank1     M2/M4/M6      608     559      419     293    204   48.7%
+   south channel under u_bank1    M2/M4/M6      741     678      508     355    122   24.0%
+   over u_bank2                   M7           2092    1816     1362     953      8    0.6%
+   over u_bank3                   M7           2092    1816     1362     953    109    8.0%
+   channel west of u_bank2        M3/M5/M7      752     702      526     368    323   61.4%
+   strip west of u_bank3          M3/M5/M7      752     702      526     368    133   25.3%
+
+Placement repeats
+~~~~~~~~~~~~~~~~~
+
+Two placements of the same sources from one floorplan at 6 threads differed
+from the first Nesterov iteration on (``Iter 1, overflow: 0.335, HPWL:
+500310241`` against ``500365053``), before any timing-driven step. The
+start positions already differed: ``path_stations`` sorted each path's nets
+as database handles, whose text is an address, so the stations were packed
+in another order in each run. With the nets kept in pin order, three
+placements at 6 threads gave byte-identical ``3_1_place_gp.odb`` and, with
+the clock pin at the inside corner, byte-identical ``3_place.odb``. On the
+final floorplan ``3_1_place_gp.odb`` is again byte-identical, the DEF written
+from each of three ``3_place.odb`` is identical and so is the clock tree
+stage's log after two of them, but the databases differ in 29 to 63 bytes of
+internal tables that the DEF does not carry. Runs at 8 threads were not
+made, since this work was held to 6; the top's stages now run at 6
+(``TOP_THREADS``).
+
+Clock tree
+~~~~~~~~~~
+
+The first tree left the top's registers 311 ps apart at SS. The tree
+builder had cloned the registers' root buffer and fed the clone from the
+port, so the delay buffers that bring the registers to the partitions' level
+went in front of the original root only and delayed the eastern areas
+alone. With every clone delayed the spread was 49 ps, but hold at FF then
+missed by 17.9 ps on the lane inputs into the front end: from the clock pin
+at the inside corner, 530 um from the front end's clock pin, the top's
+registers needed about 170 ps of delay buffers to meet the front end at SS,
+and at FF the partitions came 25 to 45 ps after them. The clock pin now
+enters in the middle of the long leg's notch edge:
+
+::
+
+   clock: registers SS late  min 670.7 p1 681.7 mean 696.5 p99 712.6 max 715.5 spread 44.8 ps
+   clock: SS top registers 652.4 ps, partitions' registers -1.0 to 7.7 ps from them
+   clock: FF top registers 393.5 ps, partitions' registers 10.4 to 30.2 ps from them
+   timing: 4_cts setup at SS, WNS -11.6 ps, TNS -18.1 ps
+   timing: 4_cts hold at FF, WNS 10.0 ps, TNS 0.0 ps
+
+Global route
+~~~~~~~~~~~~
+
+The first attempt stopped in the second repair pass on ``[ERROR EST-0104]
+inconsistent parasitics state``: the banks had been put back on their own
+abstract between the global route and the repair on its parasitics. The
+stage now swaps them once before its first global route and once after its
+last. The second attempt:
+
+::
+
+   Total          4774360        716484           15.01%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:00:26
+   timing: 5_1_grt_before_repair at SS, WNS -80.4 ps, TNS -80.4 ps, 1 setup violations
+   route: repair pass 1, 0 overflow edges and 14 slew misses on the new global routes
+   route: repair pass 2, 0 overflow edges and 9 slew misses on the new global routes
+   route: repair pass 3, 0 overflow edges and 9 slew misses on the new global routes
+   timing: 5_1_grt setup at SS, WNS -29.2 ps, TNS -814.0 ps
+   timing: 5_1_grt hold at FF, WNS 6.6 ps, TNS 0.0 ps
+   Error: 5_1_grt.tcl, 128 flow: 0 overflow edges and setup WNS -29.2 ps after repair, so no detailed route
+
+The global route has no overflow and took 26 s (4.5 to 7 min on the earlier
+outline). The stage did not write ``5_1_grt.odb``, since setup misses its
+floor of -20 ps, and left ``5_1_grt_failed.odb``. Every one of the 20 worst
+paths runs from the ``res_ready[3]`` pin into lane 3's queue indices and
+result registers, the class of path that misses flat setup on top-route-6.
+The worst carries two hold buffers in series on the input's stem, 188 ps at
+SS, and hold through them has 40 ps to spare on the global routes at FF: the
+buffers were inserted by the tree's hold repair and the first repair pass,
+when hold there was short, and the setup repair may not touch hold cells.
+The 9 slew misses left after the third pass (2 on top-route-6) were not
+looked into.
+
+=============================  ==================  ==================
+Figure                         top-route-6         top-l4
+=============================  ==================  ==================
+long leg                       397.4 x 149.0 um,   543.0 x 149.0 um,
+                               2.7:1               3.64:1
+bounding box                   173,387 um2         163,021 um2
+band over ``u_bank0``          11 nets (2.0%)      146 nets (26.1%)
+north channel over             352 nets (84.0%)    246 nets (58.7%)
+``u_bank0``
+global route overflow          0                   0
+setup at SS after the tree     +0.4 ps             -11.6 ps
+hold at FF after the tree      +10.0 ps            +10.0 ps
+setup at SS, global route      -8.4 ps             -29.2 ps (stage
+                                                   stopped)
+hold at FF, global route       +8.8 ps             +6.6 ps
+=============================  ==================  ==================
+
+.. image:: pictures/bishamon_4_cts.png
+
+The picture is the tree's database of top-l4, drawn by
+``scripts/layout_png.py`` (``make runs/pictures/bishamon_4_cts.png PICTURE_STAGE=4_cts``): the
+front-end stations stacked in the channel west of ``u_bank0``, bank 1's and
+bank 2's bank stations west of their banks, bank 3's in the strip beside it,
+the output stations in the south channel and at the inside corner, and the
+output stage along the north edge of the short leg.
+
+Not run: the detailed route, extraction, the top's sign-off, the static drop
+on the new grid, flat timing and the bus-plan table. The next step is the
+``res_ready`` hold buffers, so that the global route stage writes its
+database for the detailed route.

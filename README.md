@@ -27,6 +27,14 @@ SS on four input-port paths into the output stage, and every segment of the
 bus plan has positive slack at both corners ("Own checks on routed data",
 "Bus plan"). Every miss is listed in signoff/pending.
 
+The top's outline has since changed to four partitions in the long leg,
+which is now 3.64:1 (run top-l4). That outline is placed, has its clock
+tree and is globally routed without overflow, with every bus crossing
+within its track budget, but its global route stage stops at its setup
+floor (-29.2 ps on the `res_ready[3]` input), so it has no detailed route
+yet. The top's sign-off figures below are those of top-route-6, on the
+earlier outline.
+
 ![Routed top level (top-route-6): front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_6_final.png)
 
 ![Routed bank partition: four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
@@ -66,8 +74,8 @@ that made it.
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
 | Setup at SS, routed and extracted, top (partition views) | no negative slack | +16.4 ps | sign-off slack, top-route-6 |
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
-| Channels between partitions | at most 12 um | 10.8 to 11.7 um | "Own checks on placed data" |
-| Long leg aspect | about 3.5:1 | 2.7:1 (missed) | "Top-level floorplan" |
+| Channels between partitions | at most 12 um | 10.8 to 11.7 um | "Own checks on placed data"; top-l4 |
+| Long leg aspect | about 3.5:1 | 3.64:1 (own check, held to 3.5:1 +- 0.2) | "Top-level placement", top-l4 |
 | Setup at SS, routed and extracted, bank | no negative slack | +10.5 ps | sign-off slack, route-6 |
 | Setup at SS, routed and extracted, front end | no negative slack | +2.7 ps | sign-off slack, route-3 |
 | Hold, routed, bank / front end / top | no negative slack | +4.0 ps / +6.9 ps / +6.0 ps | sign-off slack, route-6 / route-3 / top-route-6 |
@@ -76,8 +84,8 @@ that made it.
 | Slew, bank / top | at most 0.32 ns | 7 pins up to 0.362 ns / 12 pins up to 0.385 ns at SS (missed) | sign-off electrical, route-6 / top-route-6 |
 | IR drop inside the partitions | 1% of the 3% share | front end passes; bank VSS 1.018% (missed) | sign-off ir |
 | IR drop at the top | 2% of the 3% share | VDD 2.017% (missed), VSS 1.885% | sign-off ir, top-route-6; "Top static drop" |
-| Global route, partitions / top | no overflow | 0 / 0 | "Bank routing", "Top-level clock tree and routing" (top-route-6) |
-| Bus crossings past `u_bank0` | at most 70% of derated tracks | north channel 84% (missed), band 2%, south channel 57% | top-route-6 crossing report |
+| Global route, partitions / top | no overflow | 0 / 0 | "Bank routing", "Top-level clock tree and routing" (top-route-6); 0 in top-l4 |
+| Bus crossings past `u_bank0` and `u_bank1` | at most 70% of derated tracks | band 26% / 30%, north channel 59% / 49%, south channel 54% / 24% (global route) | top-l4 crossing report |
 | DRC, LVS (metal trace), both partitions | clean | clean | sign-off drc, lvs, routing |
 | DRC, LVS, routing, top | clean | LVS and routing clean; M4.W.3 at the partitions' RAM pins (tool row) | sign-off, top-route-6 |
 | Clock-pin slew at TT, top | at most 60 ps | 50.0 ps | sign-off clocks, top-route-6 |
@@ -90,9 +98,10 @@ that made it.
 
 ## Layout
 
-The outline is an L around the partitioner: the front end and two banks along
-the south leg, two banks and the output port stage up the east leg. The plan,
-floorplan and power grid are derived in doc/.
+The outline is an L around the partitioner: the front end and three banks
+along the long leg on the south edge, the fourth bank and the output port
+stage up the short leg above the third. The plan, floorplan and power grid
+are derived in doc/.
 
 ## Use
 
@@ -112,18 +121,22 @@ and scan target check, and `signoff run --early` at every level.
 levels at SS and FF, the bus-plan table, utilization, channels, SLVT share and
 clock-pin slew (`make own-checks`), the scan shift through every chain of each
 partition and of the assembled top (`make scan-shift`), and the four-state
-reset simulation. The place and route stages run at 6 threads for the
-partitions and 8 for the top (`PNR_THREADS`, `TOP_THREADS`); `THREADS` sets
-the other tools. A whole run from a clean checkout (commit 628c71b, 3 h 30 min
+reset simulation. On the current outline it stops at the top's global
+route stage, whose setup floor the `res_ready[3]` paths miss (listed in
+signoff/pending). The place and route stages run at 6 threads for the
+partitions and the top (`PNR_THREADS`, `TOP_THREADS`); `THREADS` sets the
+other tools. A whole run from a clean checkout (commit 628c71b, 3 h 30 min
 with two build jobs) ran every part to its end: both partitions byte for
 byte as the recorded route-6 and route-3 with their verdicts, the top to GDS
 and a verdict, flat timing at both corners (setup -10.7 ps at SS, hold
 +5.6 ps at FF), the bus-plan table (all positive), the own checks, the scan
-shift and the reset simulation. The top's global placement does not repeat
-exactly even at a pinned 8 threads, so that run's top is not top-route-6:
-its gate simulation passed from every start, and its verdict was FAIL on
-top-route-6's gate-simulation row, which had nothing under it (listed in
-signoff/pending; "Whole sign-off run from a clean checkout").
+shift and the reset simulation. The top's global placement did not repeat
+exactly at 8 threads, so that run's top is not top-route-6: its gate
+simulation passed from every start, and its verdict was FAIL on
+top-route-6's gate-simulation row, which had nothing under it ("Whole
+sign-off run from a clean checkout"). The cause was the order in which the
+stations were seeded, and the top's placement now repeats at 6 threads
+("Top-level placement").
 `make model` runs the Murphi models (outside CI).
 
 Tools the project needs, all used where they are installed: the `signoff`
