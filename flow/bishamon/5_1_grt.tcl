@@ -45,11 +45,13 @@ if {$overflow > $overflow_limit} {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Slew and setup are repaired on the parasitics of the global routes, the
-# hold cells held as after the tree, and then hold with scan_en free. Nets
-# that the repair adds or changes take the placement's estimate. The cells
-# are then legalized and the whole top is routed globally again, which takes
-# about 5 minutes. Inside the router's incremental mode the repair routed
+# Slew and setup are repaired on the parasitics of the global routes, and
+# then hold with scan_en free. Nets that the repair adds or changes take the
+# placement's estimate. The cells are then legalized and the whole top is
+# routed globally again, which takes about 5 minutes. The setup repair may
+# resize and remove hold cells: held, two hold buffers that the tree and the
+# first pass had put on the res_ready[3] input, 188 ps at SS, kept setup at
+# -29.2 ps while hold through them had 40 ps to spare (top placement record). Inside the router's incremental mode the repair routed
 # each new buffer's net again and legalized after every few buffers: with
 # the margins below it had added 106 cells in 17 minutes of the fourth run,
 # which was stopped (top routing record).
@@ -70,10 +72,10 @@ proc repair_on_global_routes {pass} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports scan_en]
+  unset_dont_touch [get_cells [hold_cells]]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_$platform_primary_vt]
   unset_dont_use $delay_cells
-  unset_dont_touch [get_cells [hold_cells]]
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
   set_case_analysis 0 [get_ports scan_en]
