@@ -316,14 +316,14 @@ routing:
 ================================  ============  ============
 Crossing                          Placement     Global route
 ================================  ============  ============
-band over ``u_bank0``             200, 35.7%    146, 26.1%
-north channel over ``u_bank0``    195, 46.5%    246, 58.7%
-south channel under ``u_bank0``   271, 53.3%    274, 53.9%
-band over ``u_bank1``             168, 30.0%    167, 29.8%
-north channel over ``u_bank1``    198, 47.3%    204, 48.7%
-south channel under ``u_bank1``   118, 23.2%    122, 24.0%
+band over ``u_bank0``             200, 35.7%    149, 26.6%
+north channel over ``u_bank0``    195, 46.5%    248, 59.2%
+south channel under ``u_bank0``   271, 53.3%    272, 53.5%
+band over ``u_bank1``             168, 30.0%    169, 30.2%
+north channel over ``u_bank1``    198, 47.3%    203, 48.4%
+south channel under ``u_bank1``   118, 23.2%    121, 23.8%
 channel west of ``u_bank2``       322, 61.2%    323, 61.4%
-strip west of ``u_bank3``         142, 27.0%    133, 25.3%
+strip west of ``u_bank3``         142, 27.0%    131, 24.9%
 over ``u_bank2``                  8, 0.6%       8, 0.6%
 over ``u_bank3``                  110, 8.1%     109, 8.0%
 ================================  ============  ============
@@ -331,8 +331,8 @@ over ``u_bank3``                  110, 8.1%     109, 8.0%
 Use is of the derated tracks, and the channels also carry local nets of the
 stations and repeaters. Every crossing is within its budget of 70%, with no
 overflow, before and after the global route stage's three repair passes,
-which took the north channel over ``u_bank0`` from 194 to 246 nets and the
-band from 206 to 146. Top-route-6, on the earlier outline, had the band over
+which took the north channel over ``u_bank0`` from 194 to 248 nets and the
+band from 206 to 149. Top-route-6, on the earlier outline, had the band over
 ``u_bank0`` at 11 nets and the north channel at 352 (84%).
 
 Power grid

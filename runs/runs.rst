@@ -311,9 +311,9 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
    * - 2026-12-26 top-l4
      - bishamon
      - global route; the stage stopped at its setup floor, no detailed route
-     - +32.7 placed (ideal clocks), -11.6 after the tree, -29.2 at global route (``res_ready[3]``)
-     - -814.0 at global route
-     - +10.0 after the tree, +6.6 at global route
+     - +32.7 placed (ideal clocks), -11.6 after the tree, -22.6 at global route (top reset register)
+     - -100.7 at global route
+     - +10.0 after the tree, +8.7 at global route
      - 0
      - not run
      - 14.8% of rows; bounding box 163,021 um2, long leg 3.64:1

@@ -95,21 +95,21 @@ timing-driven iteration). The last row is the plan that stands: bank 1's hop
 takes the south channel, bank 2's the band and bank 3's the north channel.
 
 After the global route stage's repair passes every crossing is still within
-its 70% (``reports/5_1_grt.crossings.rpt``):
+its 70% (``reports/5_1_grt.crossings.rpt`` of the third attempt below):
 
 ::
 
    crossing                       layers     tracks    free  derated  budget   nets   use %
-   over u_bank0 RAM row           M6            777     747      560     392    146   26.1%
-   north channel over u_bank0     M2/M4/M6      608     559      419     293    246   58.7%
-   south channel under u_bank0    M2/M4/M6      741     678      508     355    274   53.9%
-   over u_bank1 RAM row           M6            777     747      560     392    167   29.8%
-   north channel over u_bank1     M2/M4/M6      608     559      419     293    204   48.7%
-   south channel under u_bank1    M2/M4/M6      741     678      508     355    122   24.0%
+   over u_bank0 RAM row           M6            777     747      560     392    149   26.6%
+   north channel over u_bank0     M2/M4/M6      608     559      419     293    248   59.2%
+   south channel under u_bank0    M2/M4/M6      741     678      508     355    272   53.5%
+   over u_bank1 RAM row           M6            777     747      560     392    169   30.2%
+   north channel over u_bank1     M2/M4/M6      608     559      419     293    203   48.4%
+   south channel under u_bank1    M2/M4/M6      741     678      508     355    121   23.8%
    over u_bank2                   M7           2092    1816     1362     953      8    0.6%
    over u_bank3                   M7           2092    1816     1362     953    109    8.0%
    channel west of u_bank2        M3/M5/M7      752     702      526     368    323   61.4%
-   strip west of u_bank3          M3/M5/M7      752     702      526     368    133   25.3%
+   strip west of u_bank3          M3/M5/M7      752     702      526     368    131   24.9%
 
 Placement repeats
 ~~~~~~~~~~~~~~~~~
@@ -158,31 +158,50 @@ The first attempt stopped in the second repair pass on ``[ERROR EST-0104]
 inconsistent parasitics state``: the banks had been put back on their own
 abstract between the global route and the repair on its parasitics. The
 stage now swaps them once before its first global route and once after its
-last. The second attempt:
+last. The second attempt ran its three passes:
 
 ::
 
    Total          4774360        716484           15.01%             0 /  0 /  0
    [INFO GRT-0303] Global routing runtime = 00:00:26
    timing: 5_1_grt_before_repair at SS, WNS -80.4 ps, TNS -80.4 ps, 1 setup violations
-   route: repair pass 1, 0 overflow edges and 14 slew misses on the new global routes
-   route: repair pass 2, 0 overflow edges and 9 slew misses on the new global routes
-   route: repair pass 3, 0 overflow edges and 9 slew misses on the new global routes
    timing: 5_1_grt setup at SS, WNS -29.2 ps, TNS -814.0 ps
    timing: 5_1_grt hold at FF, WNS 6.6 ps, TNS 0.0 ps
    Error: 5_1_grt.tcl, 128 flow: 0 overflow edges and setup WNS -29.2 ps after repair, so no detailed route
 
 The global route has no overflow and took 26 s (4.5 to 7 min on the earlier
-outline). The stage did not write ``5_1_grt.odb``, since setup misses its
-floor of -20 ps, and left ``5_1_grt_failed.odb``. Every one of the 20 worst
-paths runs from the ``res_ready[3]`` pin into lane 3's queue indices and
-result registers, the class of path that misses flat setup on top-route-6.
-The worst carries two hold buffers in series on the input's stem, 188 ps at
-SS, and hold through them has 40 ps to spare on the global routes at FF: the
-buffers were inserted by the tree's hold repair and the first repair pass,
-when hold there was short, and the setup repair may not touch hold cells.
-The 9 slew misses left after the third pass (2 on top-route-6) were not
-looked into.
+outline). Every one of the 20 worst paths ran from the ``res_ready[3]`` pin
+into lane 3's queue indices and result registers, the class of path that
+misses flat setup on top-route-6. The worst carried two hold buffers in
+series on the input's stem, 188 ps at SS, and hold through them had 40 ps to
+spare on the global routes at FF: the tree's hold repair and the first
+repair pass had put them there when hold was short, and the setup repair
+held every hold cell. The stage's setup repair may now resize and remove
+hold cells, and hold is repaired after it as before. The third attempt:
+
+::
+
+   route: repair pass 1, 0 overflow edges and 14 slew misses on the new global routes
+   route: repair pass 2, 0 overflow edges and 5 slew misses on the new global routes
+   route: repair pass 3, 0 overflow edges and 6 slew misses on the new global routes
+   timing: 5_1_grt setup at SS, WNS -22.6 ps, TNS -100.7 ps
+   timing: 5_1_grt hold at FF, WNS 8.7 ps, TNS 0.0 ps
+   Error: 5_1_grt.tcl, 130 flow: 0 overflow edges and setup WNS -22.6 ps after repair, so no detailed route
+
+The ``res_ready[3]`` paths now meet setup (+0.3 ps), and the 6 endpoints
+that miss all start at the top's reset register ``top_reset_n``: the valid
+and credit bits of the front-end stations west of ``u_bank0`` and of bank
+1's return station, up to about 480 um from the register, which placement
+put at the inside corner among the output stage that it also resets. The
+stage still stops at its -20 ps floor and leaves ``5_1_grt_failed.odb``. A
+run of the whole stage sequence again from the floorplan gave the same
+figures to the tenth of a picosecond.
+
+A trial that packed the top's reset register in the north channel over
+``u_bank1`` picked the top's flop with the most direct loads, which after
+synthesis is a clock gate of the output stage (42 loads) and not the reset
+register, whose loads hang on gates; setup fell to -99.0 ps at global route,
+and the code was not kept.
 
 =============================  ==================  ==================
 Figure                         top-route-6         top-l4
@@ -190,15 +209,15 @@ Figure                         top-route-6         top-l4
 long leg                       397.4 x 149.0 um,   543.0 x 149.0 um,
                                2.7:1               3.64:1
 bounding box                   173,387 um2         163,021 um2
-band over ``u_bank0``          11 nets (2.0%)      146 nets (26.1%)
-north channel over             352 nets (84.0%)    246 nets (58.7%)
+band over ``u_bank0``          11 nets (2.0%)      149 nets (26.6%)
+north channel over             352 nets (84.0%)    248 nets (59.2%)
 ``u_bank0``
 global route overflow          0                   0
 setup at SS after the tree     +0.4 ps             -11.6 ps
 hold at FF after the tree      +10.0 ps            +10.0 ps
-setup at SS, global route      -8.4 ps             -29.2 ps (stage
+setup at SS, global route      -8.4 ps             -22.6 ps (stage
                                                    stopped)
-hold at FF, global route       +8.8 ps             +6.6 ps
+hold at FF, global route       +8.8 ps             +8.7 ps
 =============================  ==================  ==================
 
 .. image:: pictures/bishamon_4_cts.png
@@ -211,6 +230,7 @@ the output stations in the south channel and at the inside corner, and the
 output stage along the north edge of the short leg.
 
 Not run: the detailed route, extraction, the top's sign-off, the static drop
-on the new grid, flat timing and the bus-plan table. The next step is the
-``res_ready`` hold buffers, so that the global route stage writes its
-database for the detailed route.
+on the new grid, flat timing and the bus-plan table, and the 6 slew misses
+left on the last global route (2 on top-route-6) were not looked into. The
+next step is the top reset register's paths, so that the global route stage
+writes its database for the detailed route.

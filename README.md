@@ -31,8 +31,8 @@ The top's outline has since changed to four partitions in the long leg,
 which is now 3.64:1 (run top-l4). That outline is placed, has its clock
 tree and is globally routed without overflow, with every bus crossing
 within its track budget, but its global route stage stops at its setup
-floor (-29.2 ps on the `res_ready[3]` input), so it has no detailed route
-yet. The top's sign-off figures below are those of top-route-6, on the
+floor (-22.6 ps from the top's reset register to stations about 480 um
+away), so it has no detailed route yet. The top's sign-off figures below are those of top-route-6, on the
 earlier outline.
 
 ![Routed top level (top-route-6): front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_6_final.png)
@@ -85,7 +85,7 @@ that made it.
 | IR drop inside the partitions | 1% of the 3% share | front end passes; bank VSS 1.018% (missed) | sign-off ir |
 | IR drop at the top | 2% of the 3% share | VDD 2.017% (missed), VSS 1.885% | sign-off ir, top-route-6; "Top static drop" |
 | Global route, partitions / top | no overflow | 0 / 0 | "Bank routing", "Top-level clock tree and routing" (top-route-6); 0 in top-l4 |
-| Bus crossings past `u_bank0` and `u_bank1` | at most 70% of derated tracks | band 26% / 30%, north channel 59% / 49%, south channel 54% / 24% (global route) | top-l4 crossing report |
+| Bus crossings past `u_bank0` and `u_bank1` | at most 70% of derated tracks | band 27% / 30%, north channel 59% / 48%, south channel 54% / 24% (global route) | top-l4 crossing report |
 | DRC, LVS (metal trace), both partitions | clean | clean | sign-off drc, lvs, routing |
 | DRC, LVS, routing, top | clean | LVS and routing clean; M4.W.3 at the partitions' RAM pins (tool row) | sign-off, top-route-6 |
 | Clock-pin slew at TT, top | at most 60 ps | 50.0 ps | sign-off clocks, top-route-6 |
@@ -122,7 +122,7 @@ levels at SS and FF, the bus-plan table, utilization, channels, SLVT share and
 clock-pin slew (`make own-checks`), the scan shift through every chain of each
 partition and of the assembled top (`make scan-shift`), and the four-state
 reset simulation. On the current outline it stops at the top's global
-route stage, whose setup floor the `res_ready[3]` paths miss (listed in
+route stage, whose setup floor the top's reset paths miss (listed in
 signoff/pending). The place and route stages run at 6 threads for the
 partitions and the top (`PNR_THREADS`, `TOP_THREADS`); `THREADS` sets the
 other tools. A whole run from a clean checkout (commit 628c71b, 3 h 30 min
