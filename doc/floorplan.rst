@@ -409,12 +409,13 @@ global route overflow    0 edges after 10 iterations
 run time, 6 threads      1.4 min floorplan, 2.1 min placement
 =======================  ========================================
 
-The placement repeats exactly: two placements from one floorplan at 6
-threads gave byte-identical ``3_1_place_gp.odb`` and ``3_place.odb``. The
-top's stages therefore run at 6 threads (``TOP_THREADS``). Before, the
-seeding of the stations sorted each path's nets as database handles, whose
-text is an address, so the stations were packed in another order in each run
-(top placement record).
+The placement repeats: placements from one floorplan at 6 threads give a
+byte-identical ``3_1_place_gp.odb`` and the same placed layout (the DEF
+written from each ``3_place.odb`` is identical), and the stages after them
+give the same figures. The top's stages therefore run at 6 threads
+(``TOP_THREADS``). Before, the seeding of the stations sorted each path's
+nets as database handles, whose text is an address, so the stations were
+packed in another order in each run (top placement record).
 
 Polygon die
 -----------
