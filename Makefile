@@ -4,8 +4,8 @@ export BUILD
 THREADS ?= 4
 # Placement repeats exactly only at a fixed thread count. The place and
 # route stages run at 6 threads unless PNR_THREADS or TOP_THREADS is given: a
-# clean run at 6 rebuilt the partitions byte for byte, and two placements of
-# the top from one floorplan at 6 gave the same databases. THREADS sets the
+# clean run at 6 rebuilt the partitions byte for byte, and placements of the
+# top from one floorplan at 6 gave the same placed layout. THREADS sets the
 # other tools.
 PNR_THREADS ?= 6
 TOP_THREADS ?= 6
