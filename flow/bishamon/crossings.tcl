@@ -138,7 +138,7 @@ proc set_top_routing_layers {} {
 # OPEN BANDS
 # The global router takes M6 for a layer of wide vias and halves it wherever
 # a macro obstructs M5, so it counts half of the band over a bank's RAM row
-# and sends the crossing into the channels. For each global route the banks
+# and sends the crossing into the channels. For a stage's global routes the banks
 # therefore stand on a copy of their abstract whose M5 obstruction ends at
 # the band, and a blockage of the top closes M5 over the band instead, which
 # the router does not halve M6 under. The copy has the bank's name, ports and
