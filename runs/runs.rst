@@ -318,3 +318,23 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - PASS, 0 markers in every run; none of the 13 register-file pin windows drawn
      - n/a
      - partition_signoff.rst
+   * - 2026-12-26 top-l4 trials
+     - bishamon
+     - placement, five station, router and repeater plans on the outline with four partitions in the long leg
+     - +8.9 to +53.5 (ideal clocks)
+     - 0
+     - not run
+     - 848, 366, 0, 0, 0 (estimate)
+     - not run
+     - 12.3% of rows
+     - top_placement.rst
+   * - 2026-12-26 top-l4
+     - bishamon
+     - global route; the stage stopped at its setup floor, no detailed route
+     - +32.7 placed (ideal clocks), -11.6 after the tree, -22.6 at global route (top reset register)
+     - -100.7 at global route
+     - +10.0 after the tree, +8.7 at global route
+     - 0
+     - not run
+     - 14.8% of rows; bounding box 163,021 um2, long leg 3.64:1
+     - top_placement.rst
