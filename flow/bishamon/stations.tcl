@@ -322,6 +322,34 @@ foreach inst [$block getInsts] {
   seed [list $inst] [list [expr {$x0 + rand() * ($x1 - $x0)}] [expr {$y0 + rand() * ($y1 - $y0)}]]
 }
 
+# TOP RESET REGISTER
+# The top's reset register resets the stations west of u_bank0 and the output
+# stage at the far end of the short leg. Left to the placer it sat at the inside
+# corner, and its paths to the stations west of u_bank0, about 480 um long,
+# missed setup by 22.6 ps at global route (top placement record). It is held
+# at the centre of the box around its loads, so that its farthest loads on
+# either side are equally far.
+set reset_register ""
+foreach inst [$block getInsts] {
+  if {[string match top_reset_n* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set reset_register $inst
+  }
+}
+if {$reset_register eq ""} {
+  error "stations: no top_reset_n register"
+}
+set reset_loads [lindex [next_flops [flop_nets [list $reset_register] forward] forward] 0]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set xs [lmap flop $reset_loads {expr {[lindex [$flop getLocation] 0] / $um}}]
+set ys [lmap flop $reset_loads {expr {[lindex [$flop getLocation] 1] / $um}}]
+set reset_point [nearest_area_point [list \
+  [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]]
+seed [list $reset_register] $reset_point
+dict set pinned $reset_register 1
+puts [format "stations: top_reset_n held at %.1f, %.1f um, the middle of its %d loads" \
+  {*}$reset_point [llength $reset_loads]]
+
 # OTHER CELLS
 # Each remaining cell starts at the mean of what it connects to and is seeded,
 # pulled into the nearest channel. Three passes reach cells two steps away.
