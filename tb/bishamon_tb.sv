@@ -71,6 +71,7 @@ module bishamon_tb;
   typedef struct packed {
     logic [63:0] word;
     logic [63:0] accept_edge;
+    logic [15:0] latency_limit;  // 0 leaves the latency unchecked
   } expected_t;
 
   typedef struct packed {
@@ -102,6 +103,8 @@ module bishamon_tb;
   longint accepted_probes = 0;
   longint rows_accepted = 0;
   longint lane_ops [4] = '{0, 0, 0, 0};
+  int lane_entry [4] = '{0, 0, 0, 0};  // reorder entry of the lane's next probe
+  int latency_limit [4] = '{0, 0, 0, 0};  // given to each probe as it is accepted
   longint flag_count [4] = '{0, 0, 0, 0};
   longint insert_edges [$];
   bit record_inserts = 1'b0;
@@ -216,6 +219,7 @@ module bishamon_tb;
       ready_deadline = NEVER;
       ready_seen = '0;
       model.reset();
+      lane_entry = '{0, 0, 0, 0};
       clear_queue_model();
       if (trace && cycle > 0) $display("TRACE RESET %0d", cycle + 1);
     end
@@ -270,6 +274,11 @@ module bishamon_tb;
         if (!head_seen[k] && expected[k].size() != 0) begin
           int latency = int'(cycle - longint'(expected[k][0].accept_edge));
           head_seen[k] = 1'b1;
+          if (expected[k][0].latency_limit != 0 && latency > int'(expected[k][0].latency_limit)) begin
+            fail($sformatf("lane %0d result %h came %0d cycles after its probe of edge %0d, limit %0d",
+                           k, result, latency, expected[k][0].accept_edge,
+                           expected[k][0].latency_limit));
+          end
           if (measure_latency) begin
             latency_count++;
             if (latency > latency_max) latency_max = latency;
@@ -352,7 +361,9 @@ module bishamon_tb;
         for (int b = 0; b < 4; b++) arriving_ops[b] += int'(banks_of(words[k])[b]);
         last_progress = cycle;
         if (model.apply(words[k], result)) begin
-          expected[k].push_back('{word: result, accept_edge: cycle + 1});
+          expected[k].push_back('{word: result, accept_edge: cycle + 1,
+                                  latency_limit: 16'(latency_limit[k])});
+          lane_entry[k] = (lane_entry[k] + 1) % REORDER_ENTRIES;
           accepted_probes++;
           flag_count[result[41:40]]++;
           if (expected[k].size() > REORDER_ENTRIES) begin
@@ -617,6 +628,194 @@ module bishamon_tb;
     if (latency_max > LATENCY_LIMIT) begin
       fail($sformatf("latency %0d cycles is over the limit of %0d", latency_max, LATENCY_LIMIT));
     end
+    return_order();
+  endtask
+
+  // RETURN ORDER
+  // Results of one lane that meet at the return switch must be written oldest
+  // first, across the wrap of the lane's reorder entries and from the second
+  // entries of the return queues. Each case starts from an idle unit and
+  // offers its rows on consecutive edges. A bucket wait (a probe one cycle
+  // behind an insert to its bucket) makes two results reach the switch
+  // together, and the lane then sends one probe a cycle to the other banks,
+  // so that a result taken out of order would wait for many cycles. A lane's
+  // limit is the latency budget of 19 cycles plus one cycle for each wait
+  // that the plan's rules give its slowest probe: a bucket wait, an older
+  // result of its bank or lane, or its queue's head leaving while it is the
+  // second entry.
+  function automatic void fill_to_entry(int lane, int entry);
+    int count = (entry - lane_entry[lane] + REORDER_ENTRIES) % REORDER_ENTRIES;
+    for (int i = 0; i < count; i++) push(lane, probe_op(random_key((lane + i) % 4, random.below(256)), random.next()));
+  endfunction
+
+  // One probe a cycle on a lane, to the banks other than one
+  function automatic void lane_stream(int lane, int skip_bank, int count);
+    for (int i = 0; i < count; i++) begin
+      row_begin();
+      row_put(lane, probe_op(random_key((skip_bank + 1 + i % 3) % 4, random.below(256)), random.next()));
+      row_end();
+    end
+  endfunction
+
+  task automatic run_case(int limit_a, int lane_a, int limit_b = 0, int lane_b = 0);
+    latency_limit[lane_a] = limit_a;
+    if (limit_b != 0) latency_limit[lane_b] = limit_b;
+    drain();
+    latency_limit = '{0, 0, 0, 0};
+  endtask
+
+  // Entry 63 waits for its bucket and meets entry 0 of its lane.
+  task automatic wrap_head_case(int lane, int bank);
+    logic [39:0] key = random_key(bank, random.below(256));
+    row_begin();
+    row_put(lane, insert_op(key, 1, random_row()));
+    row_end();
+    row_begin();
+    row_put(lane, probe_op(key, 1));
+    row_end();
+    lane_stream(lane, bank, 24);
+    run_case(20, lane);
+  endtask
+
+  // Entry 0 waits for its bucket and reaches its return queue at the edge at
+  // which entry 63 leaves the reorder head.
+  task automatic wrap_arrival_case(int lane, int queue);
+    logic [39:0] key = random_key(queue, random.below(256));
+    row_begin();
+    row_put(lane, probe_op(random_key((queue + 1 + random.below(3)) % 4, random.below(256)), random.next()));
+    row_put((lane + 1) % 4, insert_op(key, 1, random_row()));
+    row_end();
+    row_begin();
+    row_put(lane, probe_op(key, 1));
+    row_end();
+    lane_stream(lane, queue, 24);
+    run_case(20, lane);
+  endtask
+
+  // Entry 0 of a lane waits in the second entry of its return queue, behind a
+  // result of another lane whose older result waits for its bucket, while
+  // entry 63 leaves the reorder head.
+  task automatic wrap_second_case(int queue, int lane, int blocker);
+    int held_bank = (queue + 1) % 4;
+    int wrap_bank = (queue + 2 + random.below(2)) % 4;
+    logic [39:0] held_key = random_key(held_bank, random.below(256));
+    logic [39:0] wrap_key = random_key(wrap_bank, random.below(256));
+    row_begin();
+    row_put(blocker, insert_op(held_key, 1, random_row()));
+    row_put(lane, insert_op(wrap_key, 1, random_row()));
+    row_end();
+    row_begin();
+    row_put(blocker, probe_op(held_key, 1));
+    row_put(lane, probe_op(wrap_key, 1));
+    row_end();
+    row_begin();
+    row_put(blocker, probe_op(random_key(queue, random.below(256)), random.next()));
+    if (blocker < lane) row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
+    row_end();
+    if (blocker > lane) begin
+      row_begin();
+      row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
+      row_end();
+    end
+    lane_stream(lane, queue, 24);
+    run_case(blocker < lane ? 21 : 20, lane, 20, blocker);
+  endtask
+
+  // Entry 0 of a lane waits at the head of a return queue behind entry 63 in
+  // another, and a result of a second lane arrives behind it.
+  task automatic wrap_behind_case(int queue, int lane, int wrapping);
+    int held_bank = (queue + 1 + random.below(3)) % 4;
+    logic [39:0] held_key = random_key(held_bank, random.below(256));
+    row_begin();
+    row_put(lane, insert_op(held_key, 1, random_row()));
+    row_end();
+    row_begin();
+    row_put(wrapping, probe_op(held_key, 1));
+    row_end();
+    row_begin();
+    row_put(wrapping, probe_op(random_key(queue, random.below(256)), random.next()));
+    if (wrapping < lane) row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
+    row_end();
+    if (wrapping > lane) begin
+      row_begin();
+      row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
+      row_end();
+    end
+    lane_stream(lane, queue, 24);
+    run_case(wrapping < lane ? 21 : 20, lane, 20, wrapping);
+  endtask
+
+  // Two queues hold results of one lane in their second entries while their
+  // heads wait behind older results of another lane from a third bank, which
+  // inserts to one bucket hold back. The lane's oldest result waits for its
+  // bucket in the fourth bank, so that both second entries compete for the
+  // lane in one cycle.
+  task automatic second_pair_case(int first, int second, int lane, int head_lane);
+    int banks [$];
+    int insert_lanes [$];
+    int held_bank;
+    int free_bank;
+    int held_bucket = random.below(256);
+    logic [39:0] free_key;
+    for (int b = 0; b < 4; b++) if (b != first && b != second) banks.push_back(b);
+    for (int k = 0; k < 4; k++) if (k != lane && k != head_lane) insert_lanes.push_back(k);
+    held_bank = banks[0];
+    free_bank = banks[1];
+    free_key = random_key(free_bank, random.below(256));
+
+    for (int i = 0; i < 3; i++) begin
+      row_begin();
+      foreach (insert_lanes[j]) row_put(insert_lanes[j], insert_op(random_key(held_bank, held_bucket), 1 + i, random_row()));
+      row_end();
+    end
+    for (int i = 0; i < 8; i++) begin
+      row_begin();
+      row_put(head_lane, probe_op(random_key(held_bank, (held_bucket + 1) % 256), random.next()));
+      if (i == 7) row_put(lane, insert_op(free_key, 1, random_row()));
+      row_end();
+    end
+
+    // Heads in the two queues, and the lane's oldest result behind a bucket wait
+    row_begin();
+    row_put(head_lane, probe_op(random_key(first, random.below(256)), random.next()));
+    row_put(lane, probe_op(free_key, 1));
+    row_end();
+    row_begin();
+    row_put(head_lane, probe_op(random_key(second, random.below(256)), random.next()));
+    row_put(lane, probe_op(random_key(first, random.below(256)), random.next()));
+    row_end();
+    row_begin();
+    row_put(lane, probe_op(random_key(second, random.below(256)), random.next()));
+    row_end();
+    run_case(20, lane);
+  endtask
+
+  task automatic return_order();
+    int cases = 0;
+    set_ready(100);
+    for (int round = 0; round < 16; round++) begin
+      for (int k = 0; k < 4; k++) fill_to_entry(k, 63);
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        int queue = (k + round) % 4;
+        int partner = (k + 1 + round % 3) % 4;
+        case (round / 4)
+          0: wrap_head_case(k, queue);
+          1: wrap_arrival_case(k, queue);
+          2: wrap_second_case(queue, k, partner);
+          default: wrap_behind_case(queue, partner, k);
+        endcase
+        cases++;
+      end
+    end
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        if (first == second) continue;
+        second_pair_case(first, second, (first + second) % 4, (first + second + 1) % 4);
+        cases++;
+      end
+    end
+    $display("return order: %0d cases", cases);
   endtask
 
   // INSERT RUN ON ONE BUCKET
@@ -1655,6 +1854,101 @@ module bishamon_tb;
       if (rate < hot_worst) hot_worst = rate;
     end
     $display("FIGURE probes_per_cycle_hot_bank %.4f", hot_worst);
+    held_results();
+  endtask
+
+  // RESULTS HELD IN A BANK
+  // Inserts to one bucket hold three banks back while a lane probes them, and
+  // the lane then probes the fourth bank. The three return the lane's older
+  // results together, so the fourth bank's results wait in the front end.
+  // Its return credits run out after twelve results and its result queue
+  // after four more, so its seventeenth probe waits at issue until the lane
+  // has taken the older results.
+  function automatic void hold_results(int bank, int probes);
+    int lane = bank;
+    int held [3];
+    int buckets [3];
+    for (int j = 0; j < 3; j++) begin
+      held[j] = (bank + 1 + j) % 4;
+      buckets[j] = random.below(256);
+    end
+    for (int i = 0; i < 30; i++) begin
+      row_begin();
+      for (int j = 0; j < 3; j++) row_put((lane + 1 + j) % 4, insert_op(random_key(held[j], buckets[j]), random.next(), random_row()));
+      row_end();
+    end
+    for (int i = 0; i < 36; i++) begin
+      row_begin();
+      row_put(lane, probe_op(random_key(held[i % 3], (buckets[i % 3] + 1 + random.below(255)) % 256), random.next()));
+      row_end();
+    end
+    for (int i = 0; i < probes; i++) begin
+      row_begin();
+      row_put(lane, probe_op(random_key(bank, random.below(256)), random.next()));
+      row_end();
+    end
+  endfunction
+
+  // Probes of a bank, three a row on the lanes other than its held lane
+  function automatic void bank_probes(int bank, int count);
+    for (int n = count; n > 0; n -= 3) begin
+      row_begin();
+      for (int k = 0; k < 3 && k < n; k++) row_put((bank + 1 + k) % 4, probe_op(random_key(bank, random.below(256)), random.next()));
+      row_end();
+    end
+  endfunction
+
+  // Only probes wait for the result queue. With its probes issued and its
+  // result queue full, the bank takes one clear a cycle, so in_ready follows
+  // the queue model exactly.
+  task automatic held_clear_case(int bank);
+    hold_results(bank, 16);
+    wait_inputs();
+    ready_exact = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      row_begin();
+      for (int k = 0; k < 4; k++) row_put(k, clear_op(4'(1 << bank)));
+      row_end();
+    end
+    wait_inputs();
+    ready_exact = 1'b0;
+    drain();
+  endtask
+
+  // While the seventeenth probe waits, nothing leaves the bank's queue in the
+  // front end once eleven more operations have filled the bank's input queue.
+  // The queue then counts every operation that arrives, and in_ready must
+  // fall when thirteen have, since four more can arrive at the next edge.
+  // Rows of the rest, then of i and of j operations, reach that limit with i
+  // operations in the input registers and j accepted, and the row of four
+  // that follows must wait.
+  task automatic held_queue_case(int bank, int hashed, int accepted);
+    hold_results(bank, 17);
+    bank_probes(bank, 11);
+    idle_rows(12);
+    bank_probes(bank, 13 - hashed - accepted);
+    for (int p = 0; p < 3; p++) begin
+      int count = p == 0 ? hashed : p == 1 ? accepted : 4;
+      row_begin();
+      for (int k = 0; k < count; k++) row_put(k, probe_op(random_key(bank, random.below(256)), random.next()));
+      row_end();
+    end
+    while (row_queue.size() > 1) tick();
+    tick();
+    if (row_queue.size() == 0) begin
+      fail($sformatf("in_ready rose with bank %0d's queue at its limit (%0d operations at the input registers, %0d accepted)",
+                     bank, hashed, accepted));
+    end
+    drain();
+  endtask
+
+  task automatic held_results();
+    for (int bank = 0; bank < 4; bank++) begin
+      held_clear_case(bank);
+      for (int hashed = 0; hashed <= 4; hashed++) begin
+        for (int accepted = 1; accepted <= 4; accepted++) held_queue_case(bank, hashed, accepted);
+      end
+    end
   endtask
 
   // HOT BANK
@@ -1742,14 +2036,14 @@ module bishamon_tb;
     case (test_name)
       "workload": begin max_cycles = 8000; run_workload(); end
       "random": begin max_cycles = 6000; run_random(); end
-      "latency": begin max_cycles = 4000; run_latency(); end
+      "latency": begin max_cycles = 8000; run_latency(); end
       "insert_interval": begin max_cycles = 10000; run_insert_interval(); end
       "mixed": begin max_cycles = 12000; run_mixed(); end
       "clear_race": begin max_cycles = 12000; run_clear_race(); end
       "reorder_full": begin max_cycles = 20000; run_reorder_full(); end
       "reset": begin max_cycles = 8000; run_reset(); end
       "versions": begin max_cycles = 10000; run_versions(); end
-      "stall": begin max_cycles = 20000; run_stall(); end
+      "stall": begin max_cycles = 40000; run_stall(); end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
