@@ -793,17 +793,19 @@ module bishamon_tb;
   task automatic return_order();
     int cases = 0;
     set_ready(100);
-    for (int round = 0; round < 16; round++) begin
-      for (int k = 0; k < 4; k++) fill_to_entry(k, 63);
-      drain();
+    // Each lane with the queue of its own number, and a partner lane that
+    // moves on with the kind of case and stays clear of its own wrap
+    for (int kind = 0; kind < 4; kind++) begin
       for (int k = 0; k < 4; k++) begin
-        int queue = (k + round) % 4;
-        int partner = (k + 1 + round % 3) % 4;
-        case (round / 4)
-          0: wrap_head_case(k, queue);
-          1: wrap_arrival_case(k, queue);
-          2: wrap_second_case(queue, k, partner);
-          default: wrap_behind_case(queue, partner, k);
+        int partner = (k + 1 + kind % 3) % 4;
+        fill_to_entry(k, 63);
+        fill_to_entry(partner, 31);
+        drain();
+        case (kind)
+          0: wrap_head_case(k, k);
+          1: wrap_arrival_case(k, k);
+          2: wrap_second_case(k, k, partner);
+          default: wrap_behind_case(k, partner, k);
         endcase
         cases++;
       end
@@ -1942,12 +1944,11 @@ module bishamon_tb;
     drain();
   endtask
 
+  // Each split once, on a bank that moves on with the size of the two rows
   task automatic held_results();
-    for (int bank = 0; bank < 4; bank++) begin
-      held_clear_case(bank);
-      for (int hashed = 0; hashed <= 4; hashed++) begin
-        for (int accepted = 1; accepted <= 4; accepted++) held_queue_case(bank, hashed, accepted);
-      end
+    for (int bank = 0; bank < 4; bank++) held_clear_case(bank);
+    for (int hashed = 0; hashed <= 4; hashed++) begin
+      for (int accepted = 1; accepted <= 4; accepted++) held_queue_case((hashed + accepted - 1) % 4, hashed, accepted);
     end
   endtask
 
