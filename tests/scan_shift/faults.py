@@ -8,117 +8,18 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 
-# PARTITION
-# Two chains behind the cells that the clock tree and the repairs put in: a
-# cloned ICGx3 and an ICGx1 with its enable tied low, a BUFx3 leaf driver, hold
-# cells and an inverter on the links, and buffers at both ends.
-PARTITION = r"""module scan_part (clk, scan_en, scan_in, scan_out, data_in, data_out);
- input clk;
- input scan_en;
- input [1:0] scan_in;
- output [1:0] scan_out;
- input data_in;
- output data_out;
-
- wire clknet_0;
- wire gclk_a;
- wire gclk_b;
- wire clknet_group_0;
- wire enable_low;
- wire si_0;
- wire q_0;
- wire hold_net_0;
- wire q_1;
- wire q_2;
- wire q_2_n;
- wire q_3;
- wire q_4;
- wire hold_net_1;
- wire q_5;
-
- BUFx12_ASAP7_75t_L clkbuf_0 (.A(clk), .Y(clknet_0));
- ICGx3_ASAP7_75t_L \u_queue.u_gate.u_icg  (.CLK(clknet_0), .ENA(data_in), .SE(scan_en), .GCLK(gclk_a));
- TIELOx1_ASAP7_75t_L tie_enable (.L(enable_low));
- ICGx1_ASAP7_75t_SL \u_spare.u_gate.u_icg_1  (.CLK(clknet_0), .ENA(enable_low), .SE(scan_en), .GCLK(gclk_b));
- BUFx3_ASAP7_75t_L clkbuf_group_0 (.A(clknet_0), .Y(clknet_group_0));
-
- BUFx2_ASAP7_75t_L input0 (.A(scan_in[0]), .Y(si_0));
- SDFHx1_ASAP7_75t_L \u_queue.entry[0]$_DFFE_PP_  (.CLK(gclk_a), .D(data_in), .SE(scan_en), .SI(si_0), .QN(q_0));
- HB1xp67_ASAP7_75t_L hold1 (.A(q_0), .Y(hold_net_0));
- SDFHx2_ASAP7_75t_L \u_queue.entry[1]$_DFFE_PP_  (.CLK(gclk_a), .D(data_in), .SE(scan_en), .SI(hold_net_0), .QN(q_1));
- SDFHx3_ASAP7_75t_SL \state_reg[0]$_DFF_P_  (.CLK(clknet_group_0), .D(q_0), .SE(scan_en), .SI(q_1), .QN(q_2));
- INVx1_ASAP7_75t_L inv_link_0 (.A(q_2), .Y(q_2_n));
- SDFHx1_ASAP7_75t_L \u_spare.entry[0]$_DFFE_PP_  (.CLK(gclk_b), .D(data_in), .SE(scan_en), .SI(q_2_n), .QN(q_3));
- BUFx2_ASAP7_75t_L output0 (.A(q_3), .Y(scan_out[0]));
-
- SDFHx1_ASAP7_75t_L \state_reg[1]$_DFF_P_  (.CLK(clknet_group_0), .D(q_3), .SE(scan_en), .SI(scan_in[1]), .QN(q_4));
- HB4xp67_ASAP7_75t_L hold2 (.A(q_4), .Y(hold_net_1));
- SDFHx1_ASAP7_75t_L \u_spare.entry[1]$_DFFE_PP_  (.CLK(gclk_b), .D(data_in), .SE(scan_en), .SI(hold_net_1), .QN(q_5));
- SDFHx1_ASAP7_75t_L \u_queue.entry[2]$_DFFE_PP_  (.CLK(gclk_a), .D(q_5), .SE(scan_en), .SI(q_5), .QN(scan_out[1]));
-
- NAND2xp5_ASAP7_75t_L data_gate (.A(q_3), .B(scan_out[1]), .Y(data_out));
-endmodule
-"""
-
-PARTITION_REPORT = r"""chain 0 scan_in[0] scan_out[0] partitions 0 flops 4 inversions 5 inverted
-  flop u_queue.entry\[0\]$_DFFE_PP_
-  flop u_queue.entry\[1\]$_DFFE_PP_
-  flop state_reg\[0\]$_DFF_P_
-  inverter inv_link_0
-  flop u_spare.entry\[0\]$_DFFE_PP_
-chain 1 scan_in[1] scan_out[1] partitions 0 flops 3 inversions 3 inverted
-  flop state_reg\[1\]$_DFF_P_
-  flop u_spare.entry\[1\]$_DFFE_PP_
-  flop u_queue.entry\[2\]$_DFFE_PP_
-"""
-
-# TOP
-# Both chains pass through two copies of the partition and end on the top's
-# own flops, as in the unit.
-TOP = r"""module scan_top (clk, rst_n, scan_en, scan_in, scan_out, data_in, data_out);
- input clk;
- input rst_n;
- input scan_en;
- input [1:0] scan_in;
- output [1:0] scan_out;
- input data_in;
- output data_out;
-
- wire clknet_top;
- wire gclk_top;
- wire a_out_0;
- wire a_out_1;
- wire b_in_1;
- wire b_out_0;
- wire b_out_1;
- wire a_data;
- wire t_0;
-
- BUFx4_ASAP7_75t_L clkbuf_top (.A(clk), .Y(clknet_top));
- ICGx3_ASAP7_75t_L \u_output.u_gate.u_icg  (.CLK(clknet_top), .ENA(rst_n), .SE(scan_en), .GCLK(gclk_top));
-
- scan_part u_a (.clk(clknet_top), .scan_en(scan_en), .scan_in({scan_in[1], scan_in[0]}),
-    .scan_out({a_out_1, a_out_0}), .data_in(data_in), .data_out(a_data));
- BUFx2_ASAP7_75t_L join1 (.A(a_out_1), .Y(b_in_1));
- scan_part u_b (.clk(clknet_top), .scan_en(scan_en), .scan_in({b_in_1, a_out_0}),
-    .scan_out({b_out_1, b_out_0}), .data_in(a_data), .data_out(data_out));
-
- SDFHx1_ASAP7_75t_L \u_output.valid[0]$_DFF_P_  (.CLK(gclk_top), .D(a_data), .SE(scan_en), .SI(b_out_0), .QN(t_0));
- SDFHx1_ASAP7_75t_L \u_output.valid[1]$_DFF_P_  (.CLK(clknet_top), .D(a_data), .SE(scan_en), .SI(t_0), .QN(scan_out[0]));
- SDFHx2_ASAP7_75t_L \u_output.valid[2]$_DFF_P_  (.CLK(gclk_top), .D(a_data), .SE(scan_en), .SI(b_out_1), .QN(scan_out[1]));
-endmodule
-"""
-
-TOP_REPORT = r"""chain 0 scan_in[0] scan_out[0] partitions 2 flops 2 inversions 2 true
-  partition u_a scan_in[0] scan_out[0]
-  partition u_b scan_in[0] scan_out[0]
-  flop u_output.valid\[0\]$_DFF_P_
-  flop u_output.valid\[1\]$_DFF_P_
-chain 1 scan_in[1] scan_out[1] partitions 2 flops 1 inversions 1 inverted
-  partition u_a scan_in[1] scan_out[1]
-  partition u_b scan_in[1] scan_out[1]
-  flop u_output.valid\[2\]$_DFF_P_
-"""
+# CASE NETLISTS
+# The partition has two chains behind the cells that the clock tree and the
+# repairs put in: a cloned ICGx3 and an ICGx1 with its enable tied low, a BUFx3
+# leaf driver, hold cells and an inverter on the links, and buffers at both
+# ends. In the top, both chains pass through two copies of the partition and
+# end on the top's own flops, as in the unit. Each netlist has its chain report
+# beside it.
+CASES_DIR = ROOT / "tests/cases/scan_shift"
+PARTITION = (CASES_DIR / "scan_part.v").read_text()
+PARTITION_REPORT = (CASES_DIR / "scan_part.chains.txt").read_text()
+TOP = (CASES_DIR / "scan_top.v").read_text()
+TOP_REPORT = (CASES_DIR / "scan_top.chains.txt").read_text()
 
 # The chain tracer of the flow runs on the partition netlist alone.
 TRACER = """source flow/lib/platform.tcl
