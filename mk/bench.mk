@@ -15,10 +15,14 @@ BENCH_RUNS := workload:1 random:2 latency:3 insert_interval:4 mixed:5 mixed:6 \
 
 bench-build: $(BENCH_BIN)
 
+# The testbench's tasks become one C++ function of about 17 MB, which the
+# compiler takes five minutes to optimize, so the bench is compiled without
+# optimization. Its runs then take seconds each.
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 		--timescale 1ns/1ps --top-module bishamon_tb --threads 1 -j $(THREADS) \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
 		-Mdir $(BENCH_DIR)/obj -o Vbishamon_tb $(BENCH_RTL) $(BENCH_TB) \
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
