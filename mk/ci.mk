@@ -28,11 +28,12 @@ ci-early: $(BUILD)/bishamon_bank/3_1_place_gp.odb synth-bishamon_frontend synth-
 
 # CORE SHARES
 # Three streams run side by side and share CI_CORES: the top's function run,
-# which has the most mutants to run, the partitions' function runs one after
-# the other, and every other check. Each stream runs its parts in order and
-# gives each tool its share of the cores, so no more than CI_CORES run.
+# the partitions' function runs one after the other, and every other check.
+# Each stream runs its parts in order and gives each tool its share of the
+# cores, so no more than CI_CORES run. The shares of eight cores (3, 2 and 3)
+# make the three streams about equally long (CI timing record).
 ci_share = $(shell n=$$(( $(CI_CORES) * $(1) / 8 )); echo $$(( n > 0 ? n : 1 )))
-CI_TOP_CORES ?= $(call ci_share,4)
+CI_TOP_CORES ?= $(call ci_share,3)
 CI_PARTITION_CORES ?= $(call ci_share,2)
 CI_OTHER_CORES ?= $(shell n=$$(( $(CI_CORES) - $(CI_TOP_CORES) - $(CI_PARTITION_CORES) )); echo $$(( n > 0 ? n : 1 )))
 
