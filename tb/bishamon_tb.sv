@@ -643,6 +643,8 @@ module bishamon_tb;
   // that the plan's rules give its slowest probe: a bucket wait, an older
   // result of its bank or lane, or its queue's head leaving while it is the
   // second entry.
+
+  // Probes until the lane's next probe takes the given reorder entry
   function automatic void fill_to_entry(int lane, int entry);
     int count = (entry - lane_entry[lane] + REORDER_ENTRIES) % REORDER_ENTRIES;
     for (int i = 0; i < count; i++) push(lane, probe_op(random_key((lane + i) % 4, random.below(256)), random.next()));
@@ -657,11 +659,28 @@ module bishamon_tb;
     end
   endfunction
 
+  // The case's rows, with latency limits on one or two lanes
   task automatic run_case(int limit_a, int lane_a, int limit_b = 0, int lane_b = 0);
     latency_limit[lane_a] = limit_a;
     if (limit_b != 0) latency_limit[lane_b] = limit_b;
     drain();
     latency_limit = '{0, 0, 0, 0};
+  endtask
+
+  // A probe of a lane to a queue right behind one of another lane, in the
+  // same row if the other lane comes first there, and then the lane's stream
+  task automatic queue_behind(int queue, int ahead, int lane);
+    row_begin();
+    row_put(ahead, probe_op(random_key(queue, random.below(256)), random.next()));
+    if (ahead < lane) row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
+    row_end();
+    if (ahead > lane) begin
+      row_begin();
+      row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
+      row_end();
+    end
+    lane_stream(lane, queue, 24);
+    run_case(ahead < lane ? 21 : 20, lane, 20, ahead);
   endtask
 
   // Entry 63 waits for its bucket and meets entry 0 of its lane.
@@ -708,17 +727,7 @@ module bishamon_tb;
     row_put(blocker, probe_op(held_key, 1));
     row_put(lane, probe_op(wrap_key, 1));
     row_end();
-    row_begin();
-    row_put(blocker, probe_op(random_key(queue, random.below(256)), random.next()));
-    if (blocker < lane) row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
-    row_end();
-    if (blocker > lane) begin
-      row_begin();
-      row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
-      row_end();
-    end
-    lane_stream(lane, queue, 24);
-    run_case(blocker < lane ? 21 : 20, lane, 20, blocker);
+    queue_behind(queue, blocker, lane);
   endtask
 
   // Entry 0 of a lane waits at the head of a return queue behind entry 63 in
@@ -732,17 +741,7 @@ module bishamon_tb;
     row_begin();
     row_put(wrapping, probe_op(held_key, 1));
     row_end();
-    row_begin();
-    row_put(wrapping, probe_op(random_key(queue, random.below(256)), random.next()));
-    if (wrapping < lane) row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
-    row_end();
-    if (wrapping > lane) begin
-      row_begin();
-      row_put(lane, probe_op(random_key(queue, random.below(256)), random.next()));
-      row_end();
-    end
-    lane_stream(lane, queue, 24);
-    run_case(wrapping < lane ? 21 : 20, lane, 20, wrapping);
+    queue_behind(queue, wrapping, lane);
   endtask
 
   // Two queues hold results of one lane in their second entries while their
@@ -1921,9 +1920,10 @@ module bishamon_tb;
   // front end once eleven more operations have filled the bank's input queue.
   // The queue then counts every operation that arrives, and in_ready must
   // fall when thirteen have, since four more can arrive at the next edge.
-  // Rows of the rest, then of i and of j operations, reach that limit with i
-  // operations in the input registers and j accepted, and the row of four
-  // that follows must wait.
+  // Rows of the rest, then a row of as many operations as are to be hashed
+  // and a row of as many as are to be accepted, reach that limit with that
+  // split between the input registers and the edge. The row of four that
+  // follows must wait.
   task automatic held_queue_case(int bank, int hashed, int accepted);
     hold_results(bank, 17);
     bank_probes(bank, 11);
