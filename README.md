@@ -100,12 +100,19 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It takes about 25 minutes on this machine. It runs the reference model's tests, the testbench through `signoff run
+It runs the reference model's tests, the testbench through `signoff run
 --only lock,design,bench,coverage,mutants` at each level, the traced
 comparison with the reference model, the four-state reset simulation, the
 bad-input tests of the project's own scan-shift, flat-timing, bus-plan and
 target scripts, the bank's flow through global placement with the floorplan
-and scan target check, and `signoff run --early` at every level.
+and scan target check, and `signoff run --early` at every level. These run
+in three streams side by side that share `CI_CORES` (8 in CI): the top's
+function run, the partitions' function runs, and the other checks. Timed
+one at a time at their shares of eight cores, the streams take 6.5 to 6.8
+minutes, so CI should take about 7 minutes. On three cores the whole run
+took 16 minutes, against 28 minutes for the former order of one part after
+another ("CI timing"). Test inputs that the project writes stand in
+tests/cases/.
 
 `make -j2 signoff` rebuilds every level to GDS, runs `signoff run` on each
 (partitions first) and then the project's own checks: flat timing across the
