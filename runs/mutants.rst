@@ -19,8 +19,8 @@ bishamon               27 of 30          28, 18          30, 20          4, 0
 Commit bde1d14 is the bench that states the ``in_ready`` room rule as the
 ports see it. Commit 688e752 adds the cases below. At the top one more
 control mutant is proved equivalent by the tool in both runs (the wrap of
-bank queue 0's read row). Line and branch coverage stay at 100%
-at every level.
+bank queue 0's read row). Line and branch coverage stay at 100% at every
+level.
 
 Survivors of bde1d14
 --------------------
@@ -33,7 +33,7 @@ nine now fails one run. The cases follow the interface specification and the
 plan's rules for the return switch, the bank's issue and the ready register.
 
 =======================================  ==========  ===============================
-Mutant                                   Caught by   Case
+Mutant (draw and number)                 Caught by   Case
                                          (+test=)
 =======================================  ==========  ===============================
 front end 6: lane 0's ``head_wrap``      latency     entry 63 meets entry 0 of its
@@ -63,8 +63,9 @@ The return-order cases in the latency run give a bucket wait to one result so
 that two results meet at the switch, then keep the lane busy with one probe
 a cycle, and limit every probe's latency to 19 cycles plus the one-cycle waits
 that the rules allow. A result taken out of age order then waits behind the
-lane's younger results. The double grant of mutant 103 loses a result and
-the run stops. There are 28 cases: the four wrap cases on every lane with the
+lane's younger results. Mutant 103 grants both second entries in one cycle,
+which writes two results into one lane at once, so one is lost and the run
+stops. There are 28 cases: the four wrap cases on every lane with the
 queue of its own number, and every ordered pair of queues for the second
 entries. The bench runs are ``+test=latency +seed=3`` and ``+test=stall
 +seed=12``, and the mutants' runs stopped with lines such as these::
@@ -107,16 +108,17 @@ own ports from a start of zeros, and 28 of 30 is above the bar of 26.
   edges. The station drops the pulse, and from the second reset edge on the
   two designs hold the same state.
 
-* Front end 7: one mask bit of the key hash, bit 0 of hash bit 3, is set in
-  bank queue 0's bucket recomputation. That mask bit is 0, so the mutant
-  inverts hash bit 3, which is bucket bit 1, in every request to bank 0, and
-  in no other queue. Bank 0 uses the bucket only as an address of its RAMs
+* Front end 7: in bank queue 0's bucket recomputation, the parity of hash
+  bit 3 takes key bit 10 under mask bit 0, which is 0 and was folded to a
+  constant 0. The mutant inverts that constant, so it inverts hash bit 3,
+  which is bucket bit 1, in every request to bank 0 and in no other queue.
+  Bank 0 uses the bucket only as an address of its RAMs
   and its slot-valid and overflow bits, and in equality compares between
   requests (bucket wait, forwarding lookup, the merge's update compare).
   Relabelling every bucket of one bank by the same permutation therefore
-  changes no result and no timing. A slot's RAM contents are read only
-  while its valid bit is set, and the valid bits start cleared, so the
-  relabelled buckets also start alike.
+  changes no result and no timing. A slot's contents count for a result or
+  a slot choice only while its valid bit is set, and the valid bits start
+  cleared, so the relabelled buckets also start alike.
 
 Neither argument was checked by a proof tool. A proof at the unit's ports
 would have to match RAM contents across the two designs, which the
