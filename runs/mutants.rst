@@ -90,6 +90,10 @@ accepting edge (1 to 4), and check that the row after it waits. Each split
 runs once, on a bank that moves on with the split, so the other banks' terms
 for the same split are not run.
 
+With these cases the front end's gate simulation (``signoff run --only
+gatesim`` on its synthesized and final netlists) passed 24 of 24 items. The
+bank's and the top's gate simulations were not run with them.
+
 Shown equivalent
 ----------------
 
