@@ -116,6 +116,30 @@ Findings
      - own check ``long_leg_aspect`` on the placed top (3.5:1 +- 0.2) and
        its bad-input case in the own-checks test; crossing report at
        placement and global route (run top-l4)
+   * - B4
+     - The bank's newest-version tree compares slots read in the west pin
+       channel with slots read in the east one. Left to the placer its logic
+       sat in both channels, its worst path crossed the middle RAM pair three
+       times, and the bank missed setup by 50.5 ps on its routes (route-6),
+       which its ECO recovered only by re-routing the whole bank.
+     - high
+     - The tree's cone and the result queue's input register are held in a
+       region under the middle RAM pair, where the two channels meet, and
+       the bank's setup is repaired on global routes with a 30 ps margin.
+     - bank route-8: +16.4 ps routed with no ECO repair, worst tree path
+       +75.0 ps (bank routing record)
+   * - B5
+     - At the top, the bank's reset input passes the top's pin register and
+       two reset stations, which start random. The bank's reset register can
+       then read low once and high again before the real reset arrives, and
+       the protocol assertions, gated by "reset seen", fired in the top's
+       gate simulation from one random start.
+     - low
+     - "Reset seen" needs the reset register low on ``RESET_STAGES + 1``
+       consecutive edges (RTL change after the freeze, plan section RTL
+       freeze).
+     - gate simulation of every level from its random starts; four-state
+       reset simulation
    * - R1
      - An old probe sits in a request station while ``rst_n`` is low for one
        edge. The front end restarts its sequence numbers and credits, the

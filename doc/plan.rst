@@ -374,9 +374,9 @@ failing test, and is listed in this section with that reason and its commit.
 
 Changes since the freeze:
 
-* The bank's protocol assertions wait for a stronger reset gate
-  (``bank_reset_seen``, used by the input queue, the result queue and the
-  forwarding buffer). Reason: in the top's gate simulation (sign-off of run
+* Commit b9446d1. The bank's protocol assertions wait for a stronger reset
+  gate (``bank_reset_seen``, used by the input queue, the result queue and
+  the forwarding buffer). Reason: in the top's gate simulation (sign-off of run
   top-route-3, and again of top-route-6 from the random start seed2) every
   test stopped on the result queue's credit assertion before the real reset
   had reached the bank. At the top the bank's reset input comes through the

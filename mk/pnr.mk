@@ -56,9 +56,11 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(call stamp,flow/stages/
 	$(call pnr_stage,$(1),route,5_2_route)
 
 # The ECO stage repairs slew, setup and hold on the extracted routes and,
-# if anything changed, routes the whole block again.
-$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(call stamp,flow/stages/eco.tcl)
+# if anything changed, routes the whole block again. Nets named in the
+# router's markers are then routed again with the other wires kept.
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(call stamp,flow/stages/eco.tcl flow/stages/eco_markers.tcl)
 	$(call pnr_stage,$(1),eco,5_3_eco)
+	$(call pnr_stage,$(1),eco_markers,5_3_eco_markers)
 
 # Setup is then polished by threshold swaps alone, which keep every route.
 $(BUILD)/$(1)/5_4_vt.odb: $(BUILD)/$(1)/5_3_eco.odb $(call stamp,flow/stages/vt_polish.tcl) $(call stamp,flow/lib/clock.tcl)

@@ -494,3 +494,35 @@ register skew therefore stays a listed miss.
 The detailed router left three markers, all on M4 at the east pins of the
 third RAM (``g_slot[2]``, x = 85.9 um), against the nets ``changed[2]`` and
 ``net3010``; the sign-off run shows them as its only failure.
+
+Route-8's three router markers
+------------------------------
+
+Each marker sits where a net crosses the middle RAM pair on M6, drops on
+M5 on the first track beside the third RAM's pin edge (x = 85.932 um, 38 nm
+from the RAM) and turns onto M4; the via's M4 landing comes within the
+spacing of the RAM's pins (``changed[2]`` at y = 94.33 um, ``net3010`` at
+88.86 um). The detailed router ended at 3 markers after 57 iterations.
+
+Three ECO sessions were tried on the routed database:
+
+1. The two nets' wires removed and the router run again with every other
+   wire kept: still 3 to 4 markers after 30 iterations, since the nets'
+   guides lead back to the same track.
+2. The same in the ECO stage's own session, with M5 kept off a 0.15 um strip
+   along every RAM's pin edge: the router stopped on ``checkConnectivity
+   break, net req_data[14]``, a net it had not touched. That session had
+   extracted the block first, which drops the router's patches from the
+   wires in memory.
+3. A session of its own on the routed database, the strips as in 2, the two
+   nets' wires removed, a global route (which routes only those two nets,
+   231 um) and the detailed router with the other wires kept: 173 markers
+   at first, where kept wires touched the strips, and 0 after 26 iterations
+   (28.6 min at 4 threads); setup +14.1 ps and hold +5.9 ps on the
+   extracted routes.
+
+The third is now the stage ``eco_markers`` after the ECO (``make`` runs it
+with the ECO stage). It does nothing on a block without markers, so the
+front end keeps its routing. It runs at 4 threads, the count at which it
+converged, and removes the strips before it writes the database, since the
+GDS has no layer for them.

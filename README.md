@@ -41,19 +41,14 @@ earlier outline.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4174bc9 ("Bishamon-TJU plan", RTL freeze). A later RTL
-change needs a reason from a report, a review finding or a failing test, and
-is listed there with it. One is called for and not made: a stronger reset
-gate for the bank's protocol assertions, which a gate simulation of the top
-from one random start stopped on. It was written and tested, but the bank
-rebuilt with it missed setup by 55.5 ps ("Bank routing", route-7). Written
-so that synthesis does not read it, it kept route-6's netlist byte for byte
-and the top's gate simulation passed from every start, but sign-off's design
-check refuses RTL that one tool reads differently. It waits for a bank
-rebuild that holds timing after the detailed route: in a trial, a 30 ps
-setup margin on the global routes took route-6's routed setup from -50.5 ps
-to -34.8 ps, and the result queue's `tree_data` paths still lose about
-50 ps to the detailed route ("Bank routing").
+The RTL is frozen at commit 4174bc9 ("Bishamon-TJU plan", RTL freeze). A later
+RTL change needs a reason from a report, a review finding or a failing test,
+and is listed there with it. One has been made, in commit b9446d1: a stronger
+reset gate for the bank's protocol assertions, since a gate simulation of the
+top from one random start stopped on the old gate before the real reset had
+reached the bank. It adds no function (the bank's synthesis gives 24,999
+cells against 24,994). It waited for a bank flow that holds setup through
+the detailed route on a changed netlist, which route-8 is ("Bank routing").
 
 ## Targets and measured results
 
