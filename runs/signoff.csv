@@ -28,13 +28,13 @@ bishamon_bank,core_area_um2,15937.7
 bishamon_bank,die_area_um2,16777.5
 bishamon_bank,excepted_endpoints,0
 bishamon_bank,exceptions,2
-bishamon_bank,hold_slack_ns,0.004908
+bishamon_bank,hold_slack_ns,0.005885
 bishamon_bank,period_ns,0.937
-bishamon_bank,power_mw,44.5378
-bishamon_bank,setup_slack_ns,0.016367
+bishamon_bank,power_mw,44.5384
+bishamon_bank,setup_slack_ns,0.01412
 bishamon_bank,synth_cells,24999
 bishamon_bank,timed_endpoints,32058
-bishamon_bank,wire_length_um,276958
+bishamon_bank,wire_length_um,276952
 bishamon_frontend,bench_insert_interval_cycles,2
 bishamon_frontend,bench_latency_max_cycles,19
 bishamon_frontend,bench_probes_per_cycle,4
