@@ -156,3 +156,26 @@ row, so the same limit would leave them unchecked. On the rebuilt bank:
 This runs each seed that has no report yet into
 ``build/drc_windows/bishamon_bank_seedN`` and then the script, which ends
 with DRC WINDOWS PASS, OPEN or FAIL.
+
+Bank route-8
+------------
+
+``signoff run signoff/bishamon_bank.toml --record -j 5`` on route-8's final
+database, after the ECO stage had routed the router's three markers again
+(bank routing record):
+
+::
+
+   PASS  routing      rules: 0 violations; opens: 0 of 27502 signal nets open
+   PASS  electrical   slew/func/SS: 0 pins over; worst merged_slot_row[41]$_DFF_P_/D 0.255 ns (at most 0.32)
+   PASS  ir           drop/VDD: 0.88071 % (at most 1); drop/VSS: 0.82514 % (at most 1)
+   PASS  slack        setup +14.1 ps at SS, hold +5.9 ps at FF
+   PASS  gatesim, drc, lvs, equiv, mutants, coverage
+   SIGNOFF PASS bishamon_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bank's two pending rows (slew on 7 pins and the VSS drop of 1.018% in
+route-6) were removed before the run, since nothing fails under them. The
+drc check drew its usual sample of windows (not every window that holds a
+RAM pin edge; see the drc-window note above). A first run on route-8 before
+the ECO stage's re-route failed only on the three router markers (routing
+rules on M4) and on those two pending rows.

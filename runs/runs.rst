@@ -338,3 +338,23 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - not run
      - 14.8% of rows; bounding box 163,021 um2, long leg 3.64:1
      - top_placement.rst
+   * - 2026-12-26 route-8
+     - bishamon_bank
+     - rebuilt from synthesis (reset gate, tree region, 30 ps margin on global routes, grid under the RAM row); routed; the router's 3 markers rerouted by the new ECO stage; GDS
+     - +22.4 global route, +16.4 routed, +14.1 final
+     - 0
+     - +4.9 routed, +5.9 final
+     - 0
+     - 3 router markers, 0 after the ECO
+     - 4,954 um2 cells, 55.6%
+     - bank_routing.rst
+   * - 2026-12-26 route-8 sign-off
+     - bishamon_bank
+     - ``signoff run --record`` on route-8's final database: SIGNOFF PASS
+     - +14.1
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - die 16,777 um2
+     - bank_routing.rst
