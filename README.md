@@ -11,33 +11,28 @@ stations, one front-end partition and four placements of one bank partition,
 with 20 SRAM macros.
 
 The design is not signed off. The full-size RTL passes its testbench at
-every level with full line and branch coverage, and is frozen. Every level is
-routed to GDS and has a `signoff run` verdict. The front end is SIGNOFF PASS.
-The bank (route-6) is SIGNOFF OPEN on two listed misses: slew on 7 pins at SS
-(up to 0.362 ns against 0.32 ns) and the static drop on VSS (1.018% against
-1%). The top (run top-route-6) is SIGNOFF OPEN: setup (+16.4 ps at SS) and
-hold (+6.0 ps at FF) are met with the partitions' views, its routing, LVS,
-equivalence, clock-pin slew and VSS drop pass, and its open items are slew
-on 12 pins (up to 0.385 ns), the VDD drop (2.017% against 2%), the gate
-simulation from one random start (the bank assertion's reset gate, an RTL
-change called for and not made), M4.W.3 markers at the partitions' RAM pins
-(a tool row) and the bank's own OPEN run. Flat timing across all levels on
-the routed layouts meets hold (+1.4 ps at FF) but misses setup by 4.3 ps at
-SS on four input-port paths into the output stage, and every segment of the
-bus plan has positive slack at both corners ("Own checks on routed data",
-"Bus plan"). Every miss is listed in signoff/pending.
+every level with full line and branch coverage, and is frozen apart from one
+listed change. Both partitions are SIGNOFF PASS: the front end (route-3) and
+the bank (route-8), which now meets setup on its routes without a repair
+after the detailed route (+16.4 ps routed, +14.1 ps final, hold +5.9 ps),
+since its newest-version tree is held in a region where its two pin channels
+meet ("Bank routing"). The top's recorded sign-off is still that of
+top-route-6 on the earlier outline, SIGNOFF OPEN: setup (+16.4 ps at SS) and
+hold (+6.0 ps at FF) are met with the partitions' views, and its open items
+are slew on 12 pins (up to 0.385 ns), the VDD drop (2.017% against 2%), the
+gate simulation from one random start (fixed in the RTL since, not yet run
+at the top), M4.W.3 markers on the RAMs' supply straps inside the partitions
+(a tool row), and flat setup (-4.3 ps at SS on input-port paths into the
+output stage). Every miss is listed in signoff/pending.
 
-The top's outline has since changed to four partitions in the long leg,
-which is now 3.64:1 (run top-l4). That outline is placed, has its clock
-tree and is globally routed without overflow, with every bus crossing
-within its track budget, but its global route stage stops at its setup
-floor (-22.6 ps from the top's reset register to stations about 480 um
-away), so it has no detailed route yet. The top's sign-off figures below are those of top-route-6, on the
-earlier outline.
+The top's outline now has four partitions in the long leg, which is 3.64:1
+(run top-l4). Its placement repeats exactly at 6 threads, every bus crossing
+is within its track budget, and the top's reset register, which missed
+setup from the inside corner, is held at the middle of its loads.
 
 ![Routed top level (top-route-6): front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_6_final.png)
 
-![Routed bank partition: four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
+![Routed bank partition (route-8): four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
 
 ## RTL freeze
 
@@ -52,9 +47,9 @@ the detailed route on a changed netlist, which route-8 is ("Bank routing").
 
 ## Targets and measured results
 
-The RTL of these figures is that of the freeze commit 4174bc9. Sign-off
+The RTL of these figures is that of the freeze commit 4174bc9 with the bank's reset-gate change (b9446d1). Sign-off
 figures are from the runs with `--record` whose figures stand in
-runs/signoff.csv: the front end's route-3 routing, the bank's route-6
+runs/signoff.csv: the front end's route-3 routing, the bank's route-8
 database and the top's top-route-6 layout. Each row names the run or record
 that made it.
 
@@ -64,20 +59,20 @@ that made it.
 | Probe latency, every bank | at most 20 cycles | 19 | bench `+test=latency` |
 | Insert interval, one bucket | at most 2.0 cycles | 2.0 | bench `+test=insert_interval` |
 | Probe throughput, uniform random keys | aim 3.0, not a goal | 3.24 | bench `+test=random` |
-| Bank cells (synthesis) | about 24,000 | 24,994 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
+| Bank cells (synthesis) | about 24,000 | 24,999 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
 | Front-end cells (synthesis) | about 18,000 | 29,320 | `make synth-bishamon_frontend` |
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
 | Setup at SS, routed and extracted, top (partition views) | no negative slack | +16.4 ps | sign-off slack, top-route-6 |
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | "Own checks on placed data"; top-l4 |
 | Long leg aspect | about 3.5:1 | 3.64:1 (own check, held to 3.5:1 +- 0.2) | "Top-level placement", top-l4 |
-| Setup at SS, routed and extracted, bank | no negative slack | +10.5 ps | sign-off slack, route-6 |
+| Setup at SS, routed and extracted, bank | no negative slack | +14.1 ps (+16.4 ps before the ECO's re-route of three marker nets, no threshold polish) | sign-off slack, route-8 |
 | Setup at SS, routed and extracted, front end | no negative slack | +2.7 ps | sign-off slack, route-3 |
-| Hold, routed, bank / front end / top | no negative slack | +4.0 ps / +6.9 ps / +6.0 ps | sign-off slack, route-6 / route-3 / top-route-6 |
-| Register clock skew at SS, partitions | about 30 ps aim | 46 ps bank, 60 ps front end (missed) | `6_final` register latency |
+| Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.9 ps / +6.0 ps | sign-off slack, route-8 / route-3 / top-route-6 |
+| Register clock skew at SS, partitions | about 30 ps aim | 51 ps bank, 60 ps front end (missed) | `6_final` register latency, route-8 / route-3 |
 | Clock-pin slew at TT | at most 60 ps | met in both partitions | sign-off clocks |
-| Slew, bank / top | at most 0.32 ns | 7 pins up to 0.362 ns / 12 pins up to 0.385 ns at SS (missed) | sign-off electrical, route-6 / top-route-6 |
-| IR drop inside the partitions | 1% of the 3% share | front end passes; bank VSS 1.018% (missed) | sign-off ir |
+| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top 12 pins up to 0.385 ns at SS (missed) | sign-off electrical, route-8 / top-route-6 |
+| IR drop inside the partitions | 1% of the 3% share | front end passes; bank VDD 0.881%, VSS 0.825% | sign-off ir, route-8 |
 | IR drop at the top | 2% of the 3% share | VDD 2.017% (missed), VSS 1.885% | sign-off ir, top-route-6; "Top static drop" |
 | Global route, partitions / top | no overflow | 0 / 0 | "Bank routing", "Top-level clock tree and routing" (top-route-6); 0 in top-l4 |
 | Bus crossings past `u_bank0` and `u_bank1` | at most 70% of derated tracks | band 27% / 30%, north channel 59% / 48%, south channel 54% / 24% (global route) | top-l4 crossing report |
@@ -114,7 +109,9 @@ and scan target check, and `signoff run --early` at every level. These run
 in three streams side by side that share `CI_CORES` (8 in CI): the top's
 function run, the partitions' function runs, and the other checks. Timed
 one at a time at their shares of eight cores, the streams take 6.5 to 6.8
-minutes, so CI should take about 7 minutes. On three cores the whole run
+minutes. A whole `.ci/run` from a clean clone with an empty HOME took
+6.8 minutes (406 s, tool install included) beside a detailed route of the
+top at 6 threads. On three cores the whole run
 took 16 minutes, against 28 minutes for the former order of one part after
 another ("CI timing"). Test inputs that the project writes stand in
 tests/cases/.
