@@ -234,3 +234,45 @@ on the new grid, flat timing and the bus-plan table, and the 6 slew misses
 left on the last global route (2 on top-route-6) were not looked into. The
 next step is the top reset register's paths, so that the global route stage
 writes its database for the detailed route.
+
+Top-l4r: the reset register at the middle of its loads
+------------------------------------------------------
+
+The placement now holds the top's reset register at the centre of the box
+around its loads (``stations: top_reset_n held at 321.4, 148.0 um, the
+middle of its 63 loads``), on the notch edge of the long leg. The run was
+made in a build folder of its own on the bank's route-8 views, from a
+database whose ECO left shorts at one RAM's pins (the views' timing and pins
+are those of the final route-8, setup +14.1 ps and hold +5.8 ps against
++5.9 ps), and its finish stage then ran in the main build folder on the
+final route-8 and route-3 GDS. The front end, rebuilt there through the
+changed shared stage scripts, came out byte for byte as route-3.
+
+::
+
+   timing: 3_place at SS, WNS 38.2 ps, TNS 0.0 ps, 0 setup violations
+   timing: 4_cts at SS, WNS -2.0 ps, TNS -7.7 ps, 8 setup violations
+   timing: 5_1_grt at SS, WNS 2.5 ps, TNS 0.0 ps, 0 setup violations
+   route: 0 overflow edges after repair, 0 allowed
+   route: 0 violations left by the detailed router
+   timing: 6_final at SS, WNS 15.0 ps, TNS 0.0 ps, 0 setup violations
+   timing: 6_final hold at FF, WNS -24.9 ps, TNS -976.2 ps
+
+Setup is met on the extracted routes, but hold at FF misses on 153
+endpoints, all inputs of ``u_bank2`` and ``u_bank3`` (``req_data``,
+``ret_credit``) from their bank stations. After the detailed route the two
+banks' clock pins at the far end of the short leg arrive later than on the
+global routes, while the top's own registers arrive earlier:
+
+==========================  ===============  ===============
+FF, early clock             global route     routed
+==========================  ===============  ===============
+top registers, mean         394.5 ps         380.2 ps
+``u_bank2`` registers       +18.6 ps         +45.6 ps
+``u_bank3`` registers       +19.4 ps         +56.2 ps
+==========================  ===============  ===============
+
+The route-8 bank also asks 11 ps more hold at its request inputs than
+route-6 (104.2 ps against 93.1 ps at FF). The top has no repair after the
+detailed route, so top-l4r has no sign-off run; a hold ECO on its routed
+database is the next step.
