@@ -101,7 +101,14 @@ $(BUILD)/bishamon/5_route.odb: $(BUILD)/bishamon/5_1_grt.odb $(TOP_LIB) $(call s
 # views. Without them their cells stay empty.
 TOP_PARTITION_GDS ?= $(if $(filter final partition,$(TOP_VIEWS)),\
   $(foreach partition,$(TOP_PARTITIONS),$(TOP_PARTITION_BUILD)/$(partition)/6_final.gds))
-$(BUILD)/bishamon/6_final.gds: $(BUILD)/bishamon/5_route.odb $(TOP_PARTITION_GDS) $(TOP_LIB) \
+# Hold is repaired on the extracted routes, with the extraction in a session
+# of its own, and only the changed nets are routed again.
+$(BUILD)/bishamon/5_3_eco.odb: $(BUILD)/bishamon/5_route.odb $(TOP_LIB) $(call stamp,flow/lib/final.tcl) \
+    $(call stamp,$(TOP_FLOW)/clock.tcl) $(call stamp,$(TOP_FLOW)/5_3_extract.tcl $(TOP_FLOW)/5_3_eco.tcl)
+	$(call top_session,$(TOP_ENV),$(TOP_FLOW)/5_3_extract.tcl,5_3_extract)
+	$(call top_session,$(TOP_ENV),$(TOP_FLOW)/5_3_eco.tcl,5_3_eco)
+
+$(BUILD)/bishamon/6_final.gds: $(BUILD)/bishamon/5_3_eco.odb $(TOP_PARTITION_GDS) $(TOP_LIB) \
     $(call stamp,flow/lib/clock.tcl) $(call stamp,$(TOP_FLOW)/clock.tcl) $(call stamp,$(TOP_FLOW)/6_finish.tcl flow/lib/final.tcl)
 	$(call top_session,$(TOP_ENV) PARTITION_GDS="$(strip $(TOP_PARTITION_GDS))",$(TOP_FLOW)/6_finish.tcl,6_final)
 

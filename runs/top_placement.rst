@@ -273,6 +273,29 @@ top registers, mean         394.5 ps         380.2 ps
 ==========================  ===============  ===============
 
 The route-8 bank also asks 11 ps more hold at its request inputs than
-route-6 (104.2 ps against 93.1 ps at FF). The top has no repair after the
-detailed route, so top-l4r has no sign-off run; a hold ECO on its routed
-database is the next step.
+route-6 (104.2 ps against 93.1 ps at FF). The top had no repair after the detailed
+route, so a hold ECO on the routed database is now a stage of its own
+(``5_3_eco``): the extraction runs in one session (``5_3_extract``), since
+extraction drops the router's patches from the wires in memory, and the
+repair in a second one on that SPEF, with every placed cell locked, the
+fillers taken out, the changed nets' wires removed, a global route of those
+nets alone and the detailed router keeping every other wire.
+
+::
+
+   eco: setup 15.0 ps, hold -24.9 ps, repairing hold
+   [INFO RSZ-0046] Found 244 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 239 hold buffers.
+   eco: 478 nets changed by the hold repair
+   [INFO GRT-0018] Total wirelength: 2134 um
+   route: 0 violations left by the detailed router
+   flow: wrote 5_3_eco.odb after 33.2 min on 6 threads
+   timing: 6_final at SS, WNS 14.4 ps, TNS 0.0 ps, 0 setup violations
+   timing: 6_final hold at FF, WNS -11.4 ps, TNS -22.7 ps
+
+The first try stopped on ``RSZ-0060 Max buffer count reached`` at 1% of the
+instances; the stage allows 5%. Hold into ``u_bank2`` and ``u_bank3`` is
+met after the ECO. Four endpoints still miss at FF, all from the lane input
+ports (``in_data[254]``, ``in_data[255]``, ``in_data[511]`` and one more)
+into ``u_frontend``, by up to 11.4 ps, which the repair left (RSZ-0064).

@@ -7,7 +7,7 @@ source flow/bishamon/clock.tcl
 platform_read_liberty {SS FF}
 read_partition_timing SS
 read_partition_timing FF
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
