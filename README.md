@@ -30,7 +30,7 @@ The top's outline now has four partitions in the long leg, which is 3.64:1
 is within its track budget, and the top's reset register, which missed
 setup from the inside corner, is held at the middle of its loads.
 
-![Routed top level (top-route-6): front end and two banks along the south leg, two banks and the output stage up the east leg](runs/pictures/bishamon_6_final.png)
+![Routed top level (top-l4r): the front end and banks 0 to 2 along the long leg, bank 3 and the output stage above bank 2](runs/pictures/bishamon_6_final.png)
 
 ![Routed bank partition (route-8): four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
 
