@@ -358,3 +358,13 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0
      - die 16,777 um2
      - bank_routing.rst
+   * - 2026-12-26 top-l4r
+     - bishamon
+     - reset register held at the middle of its loads; routed; hold ECO (239 buffers); GDS; sign-off FAIL (setup on lane inputs, two stale items)
+     - +2.5 global route, +15.0 routed, -6.8 at sign-off
+     - -54.9 at sign-off
+     - +8.8 global route, -24.9 routed, -11.4 after the ECO (flow), +3.8 at sign-off
+     - 0
+     - 0 router markers; M4.W.3 15,485 (tool row)
+     - bounding box 163,038 um2, 51.4% utilization
+     - top_placement.rst

@@ -299,3 +299,31 @@ instances; the stage allows 5%. Hold into ``u_bank2`` and ``u_bank3`` is
 met after the ECO. Four endpoints still miss at FF, all from the lane input
 ports (``in_data[254]``, ``in_data[255]``, ``in_data[511]`` and one more)
 into ``u_frontend``, by up to 11.4 ps, which the repair left (RSZ-0064).
+
+Sign-off of top-l4r
+-------------------
+
+``signoff run signoff/bishamon.toml --record -j 6`` on top-l4r after its
+hold ECO, with the bank's route-8 and the front end's route-3:
+
+::
+
+   FAIL  slack        fail setup/func/SS: -0.006791 ns (at least 0), in_valid[2] to u_frontend/in_valid[2]; 15 of 8828 endpoints miss
+   OPEN  electrical   slew/func/SS: 10 pins over; worst _13750_/A 0.3643 ns (at most 0.32)
+   OPEN  ir           drop/VDD: 2.1379 % (at most 2), 15 mV at u_bank0 (184.032, 61.122); drop/VSS 1.824 % passes
+   OPEN  drc          rule/M4.W.3: 15485 markers (tool row)
+   FAIL  gatesim      nothing fails under the pending row bishamon:gatesim:final/*: remove the row
+   FAIL  levels       bishamon_frontend: its report says PASS, but changed since: rtl/bank/...
+   PASS  routing, lvs, equiv, clocks, power, mutants, coverage, bench and the rest
+   SIGNOFF FAIL bishamon (not signed off): 23 passed; failed: gatesim, slack, levels; open: ir, drc, electrical
+
+Hold at FF is met at sign-off (+3.8 ps), and so is the clock-pin slew
+(47.9 ps). The gate simulation now passes from every random start, with the
+bank's stronger reset gate, so its pending row was removed. The levels check
+failed because the front end's recorded run predates the bank's RTL change,
+which the front end's bench reads; the front end's run was repeated. Setup
+misses on the lane inputs into the front end, where the hold ECO put its
+buffers on the input stems (a new pending row), and the slew, VDD drop and
+M4.W.3 rows stand with top-l4r's figures. The bounding box is 543.0 x
+300.2 um (163,038 um2), 126,405 cells at all levels, 409 mm of top wire.
+The flat timing, bus-plan table and scan shift were not run on top-l4r.
