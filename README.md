@@ -16,19 +16,19 @@ listed change. Both partitions are SIGNOFF PASS: the front end (route-3) and
 the bank (route-8), which now meets setup on its routes without a repair
 after the detailed route (+16.4 ps routed, +14.1 ps final, hold +5.9 ps),
 since its newest-version tree is held in a region where its two pin channels
-meet ("Bank routing"). The top's recorded sign-off is still that of
-top-route-6 on the earlier outline, SIGNOFF OPEN: setup (+16.4 ps at SS) and
-hold (+6.0 ps at FF) are met with the partitions' views, and its open items
-are slew on 12 pins (up to 0.385 ns), the VDD drop (2.017% against 2%), the
-gate simulation from one random start (fixed in the RTL since, not yet run
-at the top), M4.W.3 markers on the RAMs' supply straps inside the partitions
-(a tool row), and flat setup (-4.3 ps at SS on input-port paths into the
-output stage). Every miss is listed in signoff/pending.
-
-The top's outline now has four partitions in the long leg, which is 3.64:1
-(run top-l4). Its placement repeats exactly at 6 threads, every bus crossing
-is within its track budget, and the top's reset register, which missed
-setup from the inside corner, is held at the middle of its loads.
+meet ("Bank routing"). The top is now built on an outline with four
+partitions in the long leg, which is 3.64:1 (run top-l4r). It routes with no
+router marker, LVS, equivalence, clocks and routing pass, and the gate
+simulation now passes from every random start. Its sign-off run ends FAIL:
+setup misses by 6.8 ps at SS on 15 lane-input paths into the front end,
+which carry hold buffers that the top's new hold ECO put there (hold at FF
+is +3.8 ps), slew misses on 10 pins (up to 0.364 ns), the VDD drop is 2.138%
+against 2%, the M4.W.3 markers on the RAMs' supply straps inside the
+partitions stand as a tool row, and the levels check asked for the front
+end's run to be repeated after the bank's RTL change ("Top-level
+placement", sign-off of top-l4r). Flat timing, the bus-plan table and the
+scan shift have not been run on top-l4r; their last figures are those of
+top-route-6 on the earlier outline. Every miss is listed in signoff/pending.
 
 ![Routed top level (top-l4r): the front end and banks 0 to 2 along the long leg, bank 3 and the output stage above bank 2](runs/pictures/bishamon_6_final.png)
 
@@ -50,7 +50,7 @@ the detailed route on a changed netlist, which route-8 is ("Bank routing").
 The RTL of these figures is that of the freeze commit 4174bc9 with the bank's reset-gate change (b9446d1). Sign-off
 figures are from the runs with `--record` whose figures stand in
 runs/signoff.csv: the front end's route-3 routing, the bank's route-8
-database and the top's top-route-6 layout. Each row names the run or record
+database and the top's top-l4r layout. Each row names the run or record
 that made it.
 
 | Target | Specification | Measured | Run |
@@ -62,29 +62,29 @@ that made it.
 | Bank cells (synthesis) | about 24,000 | 24,999 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
 | Front-end cells (synthesis) | about 18,000 | 29,320 | `make synth-bishamon_frontend` |
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
-| Setup at SS, routed and extracted, top (partition views) | no negative slack | +16.4 ps | sign-off slack, top-route-6 |
+| Setup at SS, routed and extracted, top (partition views) | no negative slack | -6.8 ps on 15 lane-input paths into the front end (missed) | sign-off slack, top-l4r |
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | "Own checks on placed data"; top-l4 |
 | Long leg aspect | about 3.5:1 | 3.64:1 (own check, held to 3.5:1 +- 0.2) | "Top-level placement", top-l4 |
 | Setup at SS, routed and extracted, bank | no negative slack | +14.1 ps (+16.4 ps before the ECO's re-route of three marker nets, no threshold polish) | sign-off slack, route-8 |
 | Setup at SS, routed and extracted, front end | no negative slack | +2.7 ps | sign-off slack, route-3 |
-| Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.9 ps / +6.0 ps | sign-off slack, route-8 / route-3 / top-route-6 |
+| Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.9 ps / +3.8 ps | sign-off slack, route-8 / route-3 / top-l4r |
 | Register clock skew at SS, partitions | about 30 ps aim | 51 ps bank, 60 ps front end (missed) | `6_final` register latency, route-8 / route-3 |
 | Clock-pin slew at TT | at most 60 ps | met in both partitions | sign-off clocks |
-| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top 12 pins up to 0.385 ns at SS (missed) | sign-off electrical, route-8 / top-route-6 |
+| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top 10 pins up to 0.364 ns at SS (missed) | sign-off electrical, route-8 / top-l4r |
 | IR drop inside the partitions | 1% of the 3% share | front end passes; bank VDD 0.881%, VSS 0.825% | sign-off ir, route-8 |
-| IR drop at the top | 2% of the 3% share | VDD 2.017% (missed), VSS 1.885% | sign-off ir, top-route-6; "Top static drop" |
+| IR drop at the top | 2% of the 3% share | VDD 2.138% (missed), VSS 1.824% | sign-off ir, top-l4r |
 | Global route, partitions / top | no overflow | 0 / 0 | "Bank routing", "Top-level clock tree and routing" (top-route-6); 0 in top-l4 |
 | Bus crossings past `u_bank0` and `u_bank1` | at most 70% of derated tracks | band 27% / 30%, north channel 59% / 48%, south channel 54% / 24% (global route) | top-l4 crossing report |
 | DRC, LVS (metal trace), both partitions | clean | clean | sign-off drc, lvs, routing |
-| DRC, LVS, routing, top | clean | LVS and routing clean; M4.W.3 at the partitions' RAM pins (tool row) | sign-off, top-route-6 |
-| Clock-pin slew at TT, top | at most 60 ps | 50.0 ps | sign-off clocks, top-route-6 |
+| DRC, LVS, routing, top | clean | LVS and routing clean; M4.W.3 on the partitions' RAM supply straps (tool row) | sign-off, top-l4r |
+| Clock-pin slew, top | at most 60 ps | 47.9 ps | sign-off clocks, top-l4r |
 | SLVT share | at most 25% of cells | unit 2.8% (bank 3.1%, front end 2.5%) | "Own checks on routed data", top-route-6 |
 | Utilization after routing, bank / front end | (starting figure only) | 56.1% / 60.4% | `6_final` area report |
-| Flat timing at SS / FF, all levels | no negative slack | setup -4.3 ps at SS (missed, 4 input-port paths), hold +1.4 ps at FF | "Own checks on routed data", top-route-6 |
-| Bus-plan table, every station segment | positive slack at both corners | all positive (routed), the hops into the partitions too | "Bus plan", top-route-6 |
-| Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops | "Own checks on routed data", top-route-6 |
-| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on listed misses | "Top-level sign-off", top-route-6 |
+| Flat timing at SS / FF, all levels | no negative slack | setup -4.3 ps at SS (missed, 4 input-port paths), hold +1.4 ps at FF | "Own checks on routed data", top-route-6 (not run on top-l4r) |
+| Bus-plan table, every station segment | positive slack at both corners | all positive (routed), the hops into the partitions too | "Bus plan", top-route-6 (not run on top-l4r) |
+| Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops | "Own checks on routed data", top-route-6 (not run on top-l4r) |
+| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF FAIL (setup on lane inputs, levels, a stale gate-simulation row) | "Top-level placement", top-l4r |
 | Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built and checked from top-route-6's databases, not yet from a clean build | `make handoff`, "Hand-off views" |
 
 ## Layout
