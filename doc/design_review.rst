@@ -110,7 +110,7 @@ Findings
      - medium
      - Four partitions in the long leg, ``u_bank3`` and the output stage
        above ``u_bank2``: 543.0 x 149.0 um, 3.64:1, in a bounding box of
-       163,021 um2 under the 175,000 um2 outline goal. Bank 2's buses cross
+       163,038 um2 under the 175,000 um2 outline goal. Bank 2's buses cross
        both long-leg banks in the M6 band, and bank 3's turn north west of
        ``u_bank2``.
      - own check ``long_leg_aspect`` on the placed top (3.5:1 +- 0.2) and

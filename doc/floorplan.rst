@@ -23,7 +23,7 @@ Outline
 
 The outline is derived from the partitions' abstracts each time the floorplan
 runs, so it follows the partitions when their sizes change. The figures below
-come from the partitions' placed databases: the bank is 133.866 x 125.280 um
+come from the partitions' placed databases: the bank (route-8) is 133.920 x 125.280 um
 and the front end 104.544 x 125.280 um.
 
 Partition origins step by 0.432 um in x, which is a whole number of sites and
@@ -38,14 +38,15 @@ Widths, west to east along the long leg:
 * die margin 0.864 um (the front end is flush with the core edge)
 * ``u_frontend`` 104.544 um
 * channel 11.664 um
-* ``u_bank0`` 133.866 um
-* channel 11.718 um
-* ``u_bank1`` 133.866 um
-* channel 11.718 um
-* ``u_bank2`` 133.866 um
+* ``u_bank0`` 133.920 um
+* channel 11.664 um
+* ``u_bank1`` 133.920 um
+* channel 11.664 um
+* ``u_bank2`` 133.920 um
 * die margin 0.864 um
 
-That gives 542.970 um. Each channel is the widest that the 0.432 um step
+That gives 543.024 um with the bank of route-8 (542.970 um with route-6's
+bank, 0.054 um narrower, whose two channels were 11.718 um). Each channel is the widest that the 0.432 um step
 allows under the specification's 12 um limit.
 
 Heights, south to north:
@@ -65,12 +66,12 @@ that ``u_bank3`` faces.
 =========================  =====================
 Outline                    Value
 =========================  =====================
-bounding box               542.970 x 300.240 um
-inside corner (die)        x 396.522, y 149.040
-long leg                   542.970 x 149.040 um
+bounding box               543.024 x 300.240 um
+inside corner (die)        x 396.576, y 149.040
+long leg                   543.024 x 149.040 um
 short leg                  146.448 x 151.200 um
-area of the L              103,067 um2
-bounding box area          163,021 um2
+area of the L              103,075 um2
+bounding box area          163,038 um2
 =========================  =====================
 
 The long leg is 3.64:1. Its aspect is set by how many partitions stand in

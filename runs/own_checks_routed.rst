@@ -295,3 +295,40 @@ database with the partitions' final ones):
    chain 6: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
    chain 7: 5589 flops, 5 partitions, inverted, scan_out 289/289 bits, flops 178848/178848 samples: PASS
    SCAN_SHIFT PASS bishamon: 8 of 8 chains, 44687 flops, 5877 cycles at 10 ns
+
+Top-l4r
+-------
+
+``make own-checks OWN_SOURCE=flow OWN_RUN=top-l4r`` on the flow's final
+layouts of top-l4r, the bank's route-8 and the front end's route-3:
+
+::
+
+   FLAT TIMING FAIL: setup at SS -44.0 ps, hold at FF -5.1 ps
+   PASS long_leg_aspect: long leg 543.024 x 149.040 um is 3.64:1, target 3.5:1 +- 0.2 (6_final)
+   FAIL channel u_bank0 to u_bank1: 11.664 um, limit 12.0 um, the floorplan note gives 11.718 um
+   FAIL channel u_bank1 to u_bank2: 11.664 um, limit 12.0 um, the floorplan note gives 11.718 um
+   PASS slvt: 4184 of 156387 cells of the unit (2.7%, limit 25%)
+   OWN CHECKS FAIL (2)
+
+The two channel failures were the floorplan note's figures, which were those
+of route-6's bank: route-8's bank is one site wider, so two channels are
+11.664 um. The note now gives the route-8 figures; the check was not run
+again after that edit.
+
+Flat timing misses at both corners, with the top's hold ECO in place:
+
+* Setup at SS, -44.0 ps on 42 endpoints (TNS -654.2 ps), from ``in_valid``
+  into the front end's ready control and lane inputs, and -19.0 ps from
+  ``res_ready[0]`` into the output stage's queue indexes. The lane inputs
+  now carry the ECO's hold buffers on their stems; with the partitions'
+  views the same paths read -8.6 ps.
+* Hold at FF, -5.1 ps on 29 endpoints, from bank 3's last request stations
+  into ``u_bank3`` (4 to 5 ps), where the partition's views read +3.9 ps.
+
+The bus plan (doc/bus_plan.rst, generated from this run) has positive setup
+and hold on every segment between two stations at both corners. The hops
+into the partitions have small hold misses in the flat timing: the front
+end to bank 2's and bank 3's first stations at SS (-2.6 and -3.5 ps), and
+bank 3's last station into ``u_bank3`` at FF (-5.1 ps). Scan shift and the
+four-state reset simulation were not run on top-l4r.
