@@ -179,3 +179,19 @@ drc check drew its usual sample of windows (not every window that holds a
 RAM pin edge; see the drc-window note above). A first run on route-8 before
 the ECO stage's re-route failed only on the three router markers (routing
 rules on M4) and on those two pending rows.
+
+Front end route-3, again after the bank's RTL change
+----------------------------------------------------
+
+The top's levels check refused the front end's recorded run once the bank's
+reset-gate change had touched RTL that the front end's bench reads. The
+front end was rebuilt through the changed shared stage scripts in the top's
+build folder of top-l4r and its final database came out byte for byte as
+route-3 (``cmp`` of ``6_final.odb``). ``signoff run
+signoff/bishamon_frontend.toml --record -j 8`` on it:
+
+::
+
+   SIGNOFF PASS bishamon_frontend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its recorded figures did not move.
