@@ -327,3 +327,10 @@ buffers on the input stems (a new pending row), and the slew, VDD drop and
 M4.W.3 rows stand with top-l4r's figures. The bounding box is 543.0 x
 300.2 um (163,038 um2), 126,405 cells at all levels, 409 mm of top wire.
 The flat timing, bus-plan table and scan shift were not run on top-l4r.
+
+After the front end's repeated run and the pending rows brought to top-l4r,
+``signoff run signoff/bishamon.toml --only levels,gatesim,slack`` on the same
+layout gives levels PASS (both partitions' runs PASS), gatesim PASS (24 of
+24 from every start) and slack OPEN on the listed setup miss. The whole run
+was not repeated; with these three results every failing item of top-l4r is
+on the pending list, that is SIGNOFF OPEN.

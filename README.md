@@ -25,8 +25,10 @@ which carry hold buffers that the top's new hold ECO put there (hold at FF
 is +3.8 ps), slew misses on 10 pins (up to 0.364 ns), the VDD drop is 2.138%
 against 2%, the M4.W.3 markers on the RAMs' supply straps inside the
 partitions stand as a tool row, and the levels check asked for the front
-end's run to be repeated after the bank's RTL change ("Top-level
-placement", sign-off of top-l4r). Flat timing, the bus-plan table and the
+end's run to be repeated after the bank's RTL change. With that run repeated
+(PASS) and the pending rows at top-l4r's figures, the levels, gate
+simulation and slack checks run again gave PASS, PASS and OPEN, so the top
+stands OPEN on listed misses ("Top-level placement", sign-off of top-l4r). Flat timing, the bus-plan table and the
 scan shift have not been run on top-l4r; their last figures are those of
 top-route-6 on the earlier outline. Every miss is listed in signoff/pending.
 
