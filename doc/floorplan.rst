@@ -23,8 +23,8 @@ Outline
 
 The outline is derived from the partitions' abstracts each time the floorplan
 runs, so it follows the partitions when their sizes change. The figures below
-come from the partitions' placed databases: the bank (route-8) is 133.920 x 125.280 um
-and the front end 104.544 x 125.280 um.
+come from the partitions' placed databases: the bank is 133.920 x 125.280 um
+and the front end 104.544 x 125.280 um (route-8 and route-3).
 
 Partition origins step by 0.432 um in x, which is a whole number of sites and
 of M3 and M5 tracks, and by 2.16 um in y, which is a whole number of rows and

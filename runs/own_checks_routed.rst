@@ -313,8 +313,9 @@ layouts of top-l4r, the bank's route-8 and the front end's route-3:
 
 The two channel failures were the floorplan note's figures, which were those
 of route-6's bank: route-8's bank is one site wider, so two channels are
-11.664 um. The note now gives the route-8 figures; the check was not run
-again after that edit.
+11.664 um. With the note at the route-8 figures, the own checks' summary
+script run again on the same figures gives every channel PASS and
+``OWN CHECKS PASS`` (flat timing is a separate check, above).
 
 Flat timing misses at both corners, with the top's hold ECO in place:
 

@@ -119,7 +119,7 @@ figures() {
     fi
   } > "$levels/figures_$level.tsv"
 }
-good_channels="u_bank0|u_bank1 11.718 u_bank1|u_bank2 11.718 u_bank2|u_bank3 10.800 u_frontend|u_bank0 11.664"
+good_channels="u_bank0|u_bank1 11.664 u_bank1|u_bank2 11.664 u_bank2|u_bank3 10.800 u_frontend|u_bank0 11.664"
 figures bishamon 10000 100 "$good_channels"
 figures bishamon_bank 25000 500 ""
 figures bishamon_frontend 30000 600 ""
@@ -147,7 +147,7 @@ expect_failure own_checks_floorplan_differs "the floorplan note [" \
 grep -v '^``u_' doc/floorplan.rst > "$levels/no_table.rst"
 expect_failure own_checks_floorplan_unparsed "no partition sizes or origins table" \
   python3 scripts/own_checks.py "$levels" --constraints "$levels/constraints" --floorplan "$levels/no_table.rst"
-figures bishamon 10000 100 "u_bank0|u_bank1 12.150 u_bank1|u_bank2 11.718 u_bank2|u_bank3 10.800 u_frontend|u_bank0 11.664"
+figures bishamon 10000 100 "u_bank0|u_bank1 12.150 u_bank1|u_bank2 11.664 u_bank2|u_bank3 10.800 u_frontend|u_bank0 11.664"
 expect_failure own_checks_wide_channel "12.150 um, limit 12.0 um, over the 12.0 um limit" \
   python3 scripts/own_checks.py "$levels" --constraints "$levels/constraints"
 figures bishamon 10000 100 "$good_channels" 397.386,149.040
