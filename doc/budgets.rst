@@ -147,6 +147,20 @@ record). A partition output needs 38 ps from the clock to its pin at FF,
 against 28 for the clock to QN and a few more for the port buffer, so an output
 that comes straight from a register may need a hold buffer.
 
+The top's repair stages (tree, global route and the routed ECO) time the
+partitions through their views, which carry each partition's clock tree and
+its paths to and from its pins without the SDC's 5% derates. Flat timing
+applies them, so those stages add clock uncertainty that the sign-off SDC
+does not carry (flow/bishamon/budgets.tcl): at each partition's clock pin 40
+ps more for setup and 12 ps more for hold, for paths into a partition; and at
+the clock pin of every top register that a partition output reaches without
+a register between, 20 ps more for hold, for paths out of one. The input
+figures come from top-l4r2's flat timing against the views (38 ps at the
+lane inputs at SS, 11.5 ps into ``u_bank3`` at FF), the output figure from
+top-l4r3's return hop of bank 1 into return station 0 (+14.2 ps of hold at
+SS through the view, -2.2 ps flat). Sign-off and the flat-timing check read
+the committed SDC.
+
 Top ports
 ---------
 

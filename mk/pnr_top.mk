@@ -102,12 +102,17 @@ $(BUILD)/bishamon/5_route.odb: $(BUILD)/bishamon/5_1_grt.odb $(TOP_LIB) $(call s
 # views. Without them their cells stay empty.
 TOP_PARTITION_GDS ?= $(if $(filter final partition,$(TOP_VIEWS)),\
   $(foreach partition,$(TOP_PARTITIONS),$(TOP_PARTITION_BUILD)/$(partition)/6_final.gds))
-# Hold is repaired on the extracted routes, with the extraction in a session
-# of its own, and only the changed nets are routed again.
-$(BUILD)/bishamon/5_3_eco.odb: $(BUILD)/bishamon/5_route.odb $(TOP_LIB) $(call stamp,flow/lib/final.tcl) \
-    $(call stamp,$(TOP_FLOW)/clock.tcl) $(call stamp,$(TOP_FLOW)/5_3_extract.tcl $(TOP_FLOW)/5_3_eco.tcl)
-	$(call top_session,$(TOP_ENV),$(TOP_FLOW)/5_3_extract.tcl,5_3_extract)
-	$(call top_session,$(TOP_ENV),$(TOP_FLOW)/5_3_eco.tcl,5_3_eco)
+# Hold and slew are repaired on the extracted routes, with the extraction in
+# a session of its own, and only the changed nets are routed again. Two
+# rounds: the second judges the first one's new routes (5_3_eco.tcl).
+TOP_ECO_INPUTS = $(TOP_LIB) $(call stamp,flow/lib/final.tcl) $(call stamp,$(TOP_FLOW)/clock.tcl) \
+  $(call stamp,$(TOP_FLOW)/5_3_extract.tcl $(TOP_FLOW)/5_3_eco.tcl)
+$(BUILD)/bishamon/5_3_eco_1.odb: $(BUILD)/bishamon/5_route.odb $(TOP_ECO_INPUTS)
+	$(call top_session,$(TOP_ENV) ECO_FROM=5_route ECO_TO=5_3_eco_1,$(TOP_FLOW)/5_3_extract.tcl,5_3_extract_1)
+	$(call top_session,$(TOP_ENV) ECO_FROM=5_route ECO_TO=5_3_eco_1,$(TOP_FLOW)/5_3_eco.tcl,5_3_eco_1)
+$(BUILD)/bishamon/5_3_eco.odb: $(BUILD)/bishamon/5_3_eco_1.odb $(TOP_ECO_INPUTS)
+	$(call top_session,$(TOP_ENV) ECO_FROM=5_3_eco_1 ECO_TO=5_3_eco,$(TOP_FLOW)/5_3_extract.tcl,5_3_extract)
+	$(call top_session,$(TOP_ENV) ECO_FROM=5_3_eco_1 ECO_TO=5_3_eco,$(TOP_FLOW)/5_3_eco.tcl,5_3_eco)
 
 $(BUILD)/bishamon/6_final.gds: $(BUILD)/bishamon/5_3_eco.odb $(TOP_PARTITION_GDS) $(TOP_LIB) \
     $(call stamp,flow/lib/clock.tcl) $(call stamp,$(TOP_FLOW)/clock.tcl) $(call stamp,$(TOP_FLOW)/6_finish.tcl flow/lib/final.tcl)

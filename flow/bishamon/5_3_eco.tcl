@@ -4,10 +4,25 @@ source flow/bishamon/partitions.tcl
 source flow/bishamon/clock.tcl
 source flow/bishamon/budgets.tcl
 
+# ROUNDS
+# The ECO runs twice: the first round on the detailed route (ECO_FROM
+# 5_route, ECO_TO 5_3_eco_1), the second on the first round's result (5_3_eco_1
+# to 5_3_eco). A net that the first round routes again can come back slower:
+# in trial top-l4r3-rep a hop that the first round had read at 258 ps of slew
+# at SS came back from its new route at 341 ps, as sign-off then read it too.
+# The second round sees the first round's routes on their own extraction and
+# copies its input where nothing misses.
+foreach name {ECO_FROM ECO_TO} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set"
+  }
+}
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
 platform_read_liberty {SS FF}
 read_partition_timing SS
 read_partition_timing FF
-read_db $build_dir/5_route.odb
+read_db $build_dir/$eco_from.odb
 set ::clock_tree_built 1
 # The port budgets count from the register nearest the mean clock arrival,
 # which the SDC picks from the timing that it sees when it is read. Read
@@ -18,13 +33,13 @@ set ::clock_tree_built 1
 # (top placement record). So the parasitics come first here too, and each
 # corner's budgets count from that corner's register (flow/bishamon/budgets.tcl).
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_3_eco_before.spef
+  read_spef -corner $corner $build_dir/${eco_to}_before.spef
 }
 read_top_constraints func
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-report_stage_timing 5_3_eco_before 10
-report_hold_timing 5_3_eco_before
+report_stage_timing ${eco_to}_before 10
+report_hold_timing ${eco_to}_before
 
 # SLEW MISSES
 # The global-route stage repairs slew on estimates that some long hops
@@ -73,8 +88,8 @@ set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew pins, %s" $setup_wns $hold_wns [llength $slew_pins] \
   [expr {$hold_wns < 0 || [llength $slew_pins] ? "repairing" : "nothing to repair"}]]
 if {$hold_wns >= 0 && ![llength $slew_pins]} {
-  file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
-  file mtime $build_dir/5_3_eco.odb [clock seconds]
+  file copy -force $build_dir/$eco_from.odb $build_dir/$eco_to.odb
+  file mtime $build_dir/$eco_to.odb [clock seconds]
   exit
 }
 
@@ -115,7 +130,59 @@ set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
 
 # SLEW REPAIR
+# A stronger driver does not help a hop whose wire is the delay. In
+# top-l4r3 sign-off read 0.381 and 0.362 ns at SS on two repeater hops that
+# cross a whole bank at its RAM row (153 um from driver to load, routed 222
+# and 213 um through the north channel on M4 and M5) behind BUFx12f drivers,
+# and with their lowest layer at M6 two pins still read up to 0.3545 ns
+# (top placement record). So a slew pin more than repeater_distance from its
+# driver gets a repeater halfway: where that point lies over a partition,
+# the repeater goes just outside the partition's nearest edge, in the
+# channel that the hop's route takes round it, and legalization finds its
+# site there. Both halves are routed again on M4 to M7 (below).
+set repeater_distance 120.0   ;# um, driver to load
+set repeater_clearance 3.0    ;# um outside the partition's edge
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set partition_boxes {}
+dict for {inst master} $::partitions {
+  set box [[$block findInst $inst] getBBox]
+  lappend partition_boxes [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] \
+    [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
+}
+proc pin_location {pin} {
+  global um
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [get_full_name $pin] is no instance pin"
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $um}]]
+}
+proc outside_partitions {x y} {
+  global partition_boxes repeater_clearance
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list \
+        [list [expr {$x - $x0}] [expr {$x0 - $repeater_clearance}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $repeater_clearance}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $repeater_clearance}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $repeater_clearance}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
 set resized {}
+set repeaters {}
+# Repeaters of an earlier round keep their names.
+set repeater_base 0
+foreach inst [$block getInsts] {
+  if {[string match slew_repeater_* [$inst getName]]} {
+    incr repeater_base
+  }
+}
+set repeater_nets {}
 foreach name $slew_pins {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
@@ -129,6 +196,45 @@ foreach name $slew_pins {
   if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind drive vt]} {
     puts "eco: $name is driven by $master, not changed"
     continue
+  }
+  if {[get_property $pin direction] eq "input"} {
+    lassign [pin_location $driver] x0 y0
+    lassign [pin_location $pin] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance > $repeater_distance} {
+      lassign [outside_partitions [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] x y
+      set index [expr {$repeater_base + [llength $repeaters]}]
+      # The repeater is made in the database: insert_buffer legalized some
+      # 700 locked cells on each call in a trial, which moved their pins
+      # and sent 1,530 nets to the router again.
+      set iterm [sta::sta_to_db_pin $pin]
+      set old_net [$iterm getNet]
+      set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+      if {$master eq "NULL"} {
+        error "eco: no BUFx12f_ASAP7_75t_$vt for the repeater of $name"
+      }
+      set inst [odb::dbInst_create $block $master slew_repeater_$index]
+      set new_net [odb::dbNet_create $block slew_repeater_net_$index]
+      if {$inst eq "NULL" || $new_net eq "NULL"} {
+        error "eco: the repeater for $name was not made"
+      }
+      $iterm disconnect
+      $iterm connect $new_net
+      [$inst findITerm A] connect $old_net
+      [$inst findITerm Y] connect $new_net
+      $inst setLocation [expr {round($x * $um)}] [expr {round($y * $um)}]
+      $inst setPlacementStatus PLACED
+      lappend repeaters $inst
+      foreach iterm [$inst getITerms] {
+        set repeater_net [$iterm getNet]
+        if {$repeater_net ne "NULL" && [$repeater_net getSigType] eq "SIGNAL"} {
+          lappend repeater_nets $repeater_net
+        }
+      }
+      puts [format "eco: %s is %.1f um from its driver %s, repeater %s at %.1f %.1f" \
+        $name $distance [get_full_name $cell] [$inst getName] $x $y]
+      continue
+    }
   }
   if {$kind eq "BUF"} {
     set target [expr {$drive < 12 ? "BUFx12f" : "BUFx24"}]_ASAP7_75t_$vt
@@ -168,6 +274,15 @@ foreach name $slew_pins {
     }
   }
 }
+# Both halves of a hop with a new repeater are raised too.
+foreach net $repeater_nets {
+  if {$net ni $raised} {
+    lappend raised $net
+  }
+  if {$net ni $changed} {
+    lappend changed $net
+  }
+}
 # A resized driver keeps its name and pins, so its nets are named here.
 foreach name [dict keys $resized] {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -183,7 +298,7 @@ foreach net $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] nets changed by the hold and slew repair, [dict size $resized] drivers resized, [llength $raised] nets of slew pins raised"
+puts "eco: [llength $changed] nets changed by the hold and slew repair, [dict size $resized] drivers resized, [llength $repeaters] repeaters, [llength $raised] nets of slew pins raised"
 
 # ROUTE AGAIN
 # The global router routes only the nets without wires, and the detailed
@@ -223,6 +338,6 @@ foreach net $raised {
 set um [[ord::get_db_block] getDbUnitsPerMicron]
 puts [format "eco: the %d raised nets have %.1f um of global route, %.1f um of it below %s (pin access)" \
   [llength $raised] [expr {double($raised_length) / $um}] [expr {double($low_length) / $um}] $platform_min_clock_layer]
-detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
-antennas_and_fill $report_dir/5_3_eco.drc.rpt
-write_stage 5_3_eco
+detailed_route -output_drc $report_dir/$eco_to.drc.rpt -verbose 1
+antennas_and_fill $report_dir/$eco_to.drc.rpt
+write_stage $eco_to

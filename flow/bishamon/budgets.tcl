@@ -72,6 +72,7 @@ proc read_top_constraints {mode} {
     error "flow: $path names [llength $unmatched] object(s) that match nothing"
   }
   guard_partition_inputs $text
+  guard_partition_outputs $text
   platform_set_rc
   platform_set_dont_use
 }
@@ -108,4 +109,78 @@ proc guard_partition_inputs {sdc_text} {
   }
   puts [format "budgets: clock uncertainty at %d partition clock pins %.1f ps setup, %.1f ps hold" \
     $count [dict get $uncertainty setup] [dict get $uncertainty hold]]
+}
+
+# PARTITION OUTPUT GUARD
+# The same holds for paths out of a partition: its view gives the clock tree
+# and the output path without the early derate that flat timing puts on
+# them. In top-l4r3 the top read bank 1's return hop into return station 0
+# at +14.2 ps of hold at SS through the view and flat timing at -2.2 ps
+# (own-check record). So the stages that repair the top count the hold
+# uncertainty at the clock pin of every top register that a partition output
+# reaches, without a register between, 20 ps larger than the SDC's. Setup is
+# left as it is: flat setup on these paths passed with room in top-l4r3.
+set partition_output_hold_guard 20.0   ;# ps
+proc guard_partition_outputs {sdc_text} {
+  global partition_output_hold_guard
+  if {![regexp {set_clock_uncertainty -hold (\S+) \[get_clocks clk\]} $sdc_text -> base]} {
+    error "budgets: the SDC sets no hold uncertainty on clk"
+  }
+  set hold [expr {$base + $partition_output_hold_guard}]
+  # The fan-out is walked on the netlist: through every top cell without a
+  # clock pin, to the clock pins of the registers that it reaches.
+  set block [ord::get_db_block]
+  set frontier {}
+  dict for {inst master} $::partitions {
+    set count 0
+    foreach iterm [[$block findInst $inst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+        incr count
+      }
+    }
+    if {!$count} {
+      error "budgets: partition $inst has no connected outputs"
+    }
+  }
+  set seen {}
+  set clock_pins {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $::partitions $name]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          dict set clock_pins $name/CLK 1
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {![dict size $clock_pins]} {
+    error "budgets: no top register is reached from a partition output"
+  }
+  set pins {}
+  foreach name [dict keys $clock_pins] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "budgets: clock pin $name is not found for timing"
+    }
+    lappend pins $pin
+  }
+  set_clock_uncertainty -hold $hold $pins
+  puts [format "budgets: hold uncertainty at %d top register clock pins fed by partition outputs %.1f ps" \
+    [dict size $clock_pins] $hold]
 }
