@@ -204,9 +204,9 @@ foreach name $slew_pins {
     if {$distance > $repeater_distance} {
       lassign [outside_partitions [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] x y
       set index [expr {$repeater_base + [llength $repeaters]}]
-      # The repeater is made in the database: insert_buffer legalized some
-      # 700 locked cells on each call in a trial, which moved their pins
-      # and sent 1,530 nets to the router again.
+      # The repeater is made in the database and waits for the one
+      # legalization below: insert_buffer ran a legalization of some 700
+      # cells on each call in a trial.
       set iterm [sta::sta_to_db_pin $pin]
       set old_net [$iterm getNet]
       set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
