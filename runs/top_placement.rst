@@ -632,3 +632,56 @@ over at SS, up to 0.3545 ns (``_09276_/A``; ``place11221/A`` 0.331 ns), none
 at TT (worst 0.312 ns) or FF, with slack and routing passing (setup
 +17.9 ps, hold +6.9 ps). So upper layers narrow the class on this
 placement but do not close it; the longest hops need a repeater place.
+
+Trial: repeaters on the long hops and a guard on partition outputs (run top-l4r3-rep)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes to the top's repair, tried by hand on top-l4r3's routed
+database and its ECO SPEF (the partitions' route-8 and route-4 views, 4
+threads), before they went into the flow:
+
+* In the ECO stage, a slew pin more than 120 um from its driver gets a
+  BUFx12f halfway; where that point lies over a partition, the repeater
+  stands 3 um outside the partition's nearest edge, in the channel that the
+  hop's route takes round it. Both halves are raised to M4 to M7 like the
+  other slew nets. The two pins named in top-l4r3's sign-off are hops of
+  153 um from driver to load across ``u_bank1`` and ``u_bank0`` at the RAM
+  row, routed 222 and 213 um through the north channel.
+* In the tree, global-route and ECO stages, the hold uncertainty at the
+  clock pin of every top register that a partition output reaches without
+  a register between is 20 ps larger than the SDC's (849 registers), for
+  the return hop that flat timing read at -2.2 ps of hold at SS against
+  +14.2 ps through bank 1's view (doc/budgets.rst, the top's repair guards).
+
+The ECO stage, as then written (repeaters by ``insert_buffer``), found the
+same 128 pins over 280 ps at SS and 684 hold endpoints under the guard
+(-10.2 ps; the guard also covers the registers' scan inputs, so 654 of the
+new hold cells stand on shift paths), put 683 hold cells and 29 repeaters,
+resized 45 drivers, and routed 1,530 nets again with 0 router markers in
+76.3 min. The finish stage by hand, then ``signoff run --only
+electrical,slack,routing``:
+
+===========================================  ====================  ====================
+Figure                                       top-l4r3              trial top-l4r3-rep
+===========================================  ====================  ====================
+sign-off slew at SS                          3 pins up to 0.381 ns 1 pin, 0.341 ns (``_09276_/A``)
+sign-off slew at TT / FF                     2 pins / 2 pins       0 / 0
+sign-off setup at SS                         +15.6 ps              +15.8 ps
+sign-off hold at FF                          +6.9 ps               +6.9 ps
+routing                                      pass                  pass
+flat setup at SS (own check)                 +6.6 ps               +6.5 ps
+flat hold at SS (own check)                  -2.2 ps               +16.8 ps
+===========================================  ====================  ====================
+
+Every pin that the repeaters served passes. The one pin left is another
+hop across ``u_bank0`` (140 um from driver to load, below the RAM row, so
+round the south channel), which the stage had read at 258 ps before its
+repair and did not list. Its net was not among the 1,530 and kept its
+BUFx3 driver, yet the flow's own extraction of the result reads 341 ps, as
+sign-off does; what changed it (the detailed router's moves of wires
+beside the nets it routes, or new neighbours) was not traced. Two
+changes went into the flow from it (flow/bishamon/5_3_eco.tcl): the ECO runs
+twice, the second round judging the first round's routes on their own
+extraction, and the repeater is made in the database, since
+``insert_buffer`` ran a legalization of some 700 cells on each call. The
+flat hold at FF of this trial was not taken (its session was stopped).

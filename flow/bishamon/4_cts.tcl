@@ -90,8 +90,13 @@ unset_dont_use $delay_cells
 # first (flow/lib/hold_branches.tcl), so that the resizer's repair does not
 # put the delay on a port's stem.
 delay_hold_branches [hold_branch_ports] $hold_margin
+# The partition output guard (flow/bishamon/budgets.tcl) holds every path
+# into the 849 registers that partition outputs reach, their scan inputs
+# too: with it the first repair found 2,132 endpoints against 1,253 and
+# stopped at its cap of 10% of the cells (RSZ-0060, 1,900 cells), so its cap
+# is 20%.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
