@@ -176,6 +176,25 @@ Findings
        at their clock pins.
      - front end and top sign-off (slack); flat timing; partition sign-off
        record, front end route-4
+   * - B8
+     - A partition's timing view carries its clock tree and its paths to and
+       from its pins without the SDC's 5% derates, which flat timing applies.
+       The top's repair stages made up for it on paths into a partition
+       only, so in top-l4r3 bank 1's return hop into return station 0 read
+       +14.2 ps of hold at SS through the view and -2.2 ps flat, the bus
+       plan's one negative segment. In the same run the long repeater hops
+       across a bank (153 um from driver to load, routed 213 to 222 um round
+       the bank) missed slew at SS up to 0.381 ns behind BUFx12f drivers on
+       M4 and M5.
+     - medium
+     - The top's repair stages count 20 ps more hold uncertainty at every
+       top register that a partition output reaches (flow change; the SDC
+       is unchanged). The routed ECO puts a repeater halfway on every slew
+       pin more than 120 um from its driver, outside the partition it would
+       stand over, and runs twice, so that the second round judges the
+       first one's new routes.
+     - flat timing and the bus-plan table (own checks); top sign-off
+       (electrical); top placement record, trial top-l4r3-rep
    * - R1
      - An old probe sits in a request station while ``rst_n`` is low for one
        edge. The front end restarts its sequence numbers and credits, the

@@ -685,3 +685,30 @@ twice, the second round judging the first round's routes on their own
 extraction, and the repeater is made in the database, since
 ``insert_buffer`` ran a legalization of some 700 cells on each call. The
 flat hold at FF of this trial was not taken (its session was stopped).
+
+The flow's form of the change, again by hand on top-l4r3's routed database
+and ECO SPEF (4 threads): the first round (5_route to 5_3_eco_1; repeaters
+made in the database) found the same 128 pins and 684 hold endpoints, put
+29 repeaters and the same hold cells, resized 45 drivers and routed 1,530
+nets again (the new hold cells' nets are most of them), 0 markers, 54.8
+min. The second round (5_3_eco_1 to 5_3_eco) read setup +23.6 ps and hold
++2.2 ps on the first round's extraction and 37 pins over 280 ps, 33 of them
+bank scan pins that a bank drives and the stage leaves as they are; it put
+3 more repeaters (among them the one for ``_09276_/A``), resized 4 drivers,
+routed 30 nets again, 0 markers, 57.6 min (most of it the detailed router's
+passes over the whole top). The finish stage, then ``signoff run --only
+electrical,slack,routing``:
+
+::
+
+   FAIL  electrical   13 of 14 items passed
+         slew/func/SS pass 0 pins over; worst _08853_/Y 0.2822 ns (at most 0.32)
+         slew/func/TT pass 0 pins over; worst _08675_/A 0.2473 ns
+         slew/func/FF pass 0 pins over; worst frontend_reset_n$_DFF_P_/SE 0.2487 ns
+         fail pending/slew/*/*: nothing fails under the pending row bishamon:electrical:slew/*/*: remove the row
+   PASS  slack        30 of 30 items passed (setup +16.0 ps at SS, hold +6.9 ps at FF)
+   PASS  routing      6 of 6 items passed
+
+The slew class closes on this layout with 38 ps to spare at SS, so the row
+is removed from the pending list; the whole flow's run on it is the clean
+sign-off record's.
