@@ -428,3 +428,13 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers
      - slew 2 pins at SS up to 0.3545 ns
      - top_placement.rst
+   * - 2026-12-27 top-l4r3-rep
+     - bishamon
+     - trial: the ECO with repeaters on slew hops over 120 um and the partition output hold guard, by hand on top-l4r3's routed top; first as one round (``insert_buffer``), then as the flow's two rounds; ``--only electrical,slack,routing`` and flat timing
+     - +15.8 / +16.0 at sign-off (one round / two)
+     - 0
+     - +6.9 at sign-off; flat +16.8 ps at SS (was -2.2), +2.4 ps at FF (two rounds)
+     - n/a
+     - 0 router markers
+     - slew 1 pin at 0.341 ns (one round), 0 pins, worst 0.2822 ns (two rounds)
+     - top_placement.rst

@@ -709,6 +709,9 @@ electrical,slack,routing``:
    PASS  slack        30 of 30 items passed (setup +16.0 ps at SS, hold +6.9 ps at FF)
    PASS  routing      6 of 6 items passed
 
-The slew class closes on this layout with 38 ps to spare at SS, so the row
-is removed from the pending list; the whole flow's run on it is the clean
-sign-off record's.
+Flat timing on it (``make OWN_SOURCE=flow flat-timing``, the finish
+stage's own extraction): setup +7.5 ps at SS, hold +16.2 ps at SS and
++2.4 ps at FF (bank 3's last request station into ``u_bank3``), FLAT TIMING
+PASS. The slew class closes on this layout with 38 ps to spare at SS, so
+the row is removed from the pending list; the whole flow's run on it is the
+clean sign-off record's.
