@@ -27,14 +27,21 @@ hold misses (up to -9.1 ps at FF in top-l4r2) and the lane-input setup miss
 (four partitions in a 3.64:1 long leg) routes with no marker, and routing,
 LVS, equivalence, clocks, gate simulation, mutants and the static drop pass.
 Flat timing now passes (setup +6.6 ps at SS, hold +2.9 ps at FF; top-l4r2:
--38.4 and -11.3 ps). What stays open at the top: slew on 3 pins at SS, up
-to 0.381 ns, on hops of 213 to 222 um that the ECO now routes on M4 and M5
-(on top-l4r2's shorter hops the same ECO closed slew, worst 0.311 ns);
-flat hold at SS, -2.2 ps on bank 1's 14 um return hop, the bus-plan table's
-one negative segment; and the M4.W.3 tool row. The make run's own verdict
-for the top was FAIL on three stale entries (the slew row taken off, the
+-38.4 and -11.3 ps). What stayed open at the top in top-l4r3: slew on 3
+pins at SS, up to 0.381 ns, on hops of 213 to 222 um round a bank; flat
+hold at SS, -2.2 ps on bank 1's 14 um return hop, the bus-plan table's one
+negative segment; and the M4.W.3 tool row. The make run's own verdict for
+the top was FAIL on three stale entries (the slew row taken off, the
 hand-off Liberty and the recorded slack of top-l4r2), and OPEN once they
-were brought to top-l4r3 by `--only` runs. Every miss is listed in
+were brought to top-l4r3 by `--only` runs. Since then the top's ECO puts a
+repeater halfway on every slew pin more than 120 um from its driver and
+runs in two rounds, and the top's repair stages hold paths out of the
+partitions with 20 ps more hold uncertainty (design review B8). By hand on
+top-l4r3's routed top (trial top-l4r3-rep, not a make run) that gave 0 slew
+pins at every corner (worst 0.2822 ns at SS), sign-off slack passing (+16.0
+ps setup, +6.9 ps hold) and flat timing passing (hold +16.2 ps at SS, +2.4
+ps at FF), so the slew row is off the pending list; a whole `make signoff`
+of the flow with these changes is not recorded yet. Every miss is listed in
 signoff/pending with its cause and what was tried.
 
 ![Routed top level (top-l4r3): the front end and banks 0 to 2 along the long leg, bank 3 and the output stage above bank 2](runs/pictures/bishamon_6_final.png)
@@ -79,7 +86,7 @@ run or record that made it.
 | Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.0 ps / +6.9 ps (top-l4r2: -9.1 ps on three lane-input opcode bits) | sign-off slack, route-8 / route-4 / top-l4r3 |
 | Register clock skew at SS, partitions | about 30 ps aim | 51 ps bank, 60 ps front end (missed) | `6_final` register latency, route-8 / route-3 (route-4 keeps route-3's tree) |
 | Clock-pin slew at TT | at most 60 ps | met in both partitions | sign-off clocks |
-| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top 3 pins up to 0.381 ns at SS (missed; top-l4r2 with the same ECO by hand: 0 pins, worst 0.311 ns) | sign-off electrical, route-8 / top-l4r3 |
+| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top 3 pins up to 0.381 ns at SS in top-l4r3 (missed); the two-round ECO with repeaters by hand on that layout: 0 pins, worst 0.2822 ns | sign-off electrical, route-8 / top-l4r3, trial top-l4r3-rep |
 | IR drop inside the partitions | 1% of the 3% share | front end passes; bank VDD 0.881%, VSS 0.825% | sign-off ir, route-8 |
 | IR drop at the top | 2% of the 3% share | VDD 1.54%, VSS 1.19% | sign-off ir, top-l4r3 |
 | Global route, partitions / top | no overflow | 0 / 0 | "Bank routing", route-8; "Top-level placement", top-l4r2 |
@@ -90,7 +97,7 @@ run or record that made it.
 | SLVT share | at most 25% of cells | unit 2.7% (bank 3.0%, front end 2.5%, top 1.1%) | own checks, top-l4r3 |
 | Utilization after routing, bank / front end | (starting figure only) | 55.6% / 60.7% | own checks, top-l4r3 |
 | Flat timing at SS / FF, all levels | no negative slack | setup +6.6 ps at SS, hold +2.9 ps at FF (pass; top-l4r2: -38.4 / -11.3 ps); hold at SS, not judged by the check, -2.2 ps on bank 1's return hop (listed) | own checks, top-l4r3 |
-| Bus-plan table, every station segment | positive slack at both corners | every station-to-station segment positive; one hop out of a partition misses hold at SS (bank 1's return into station 0, -2.2 ps, listed) | own checks, top-l4r3 |
+| Bus-plan table, every station segment | positive slack at both corners | every station-to-station segment positive; one hop out of a partition misses hold at SS (bank 1's return into station 0, -2.2 ps, listed); with the partition output guard by hand on that layout, flat hold at SS +16.2 ps | own checks, top-l4r3; trial top-l4r3-rep |
 | Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops (and each partition's 8 chains) | `make scan-shift` in `make signoff`, top-l4r3 |
 | Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF FAIL in `make signoff` (the slew row had been taken off on a trial's evidence, the hand-off Liberty and the recorded slack were top-l4r2's); with the list, the Liberty and the record brought to top-l4r3, OPEN on slew and the M4.W.3 tool row (`--only` runs, not one whole run) | "Top-level placement", top-l4r3 |
 | Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built by `make signoff` of top-l4r3: abstract read back and placed (pass); abstract and Liberty committed in handoff/ and equal to the built ones (rebuilt passes); integration notes, budgets and bus plan regenerated from top-l4r3 after the run (its notes check failed on the notes of top-l4r2) | `make handoff`, top-l4r3 |
