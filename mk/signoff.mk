@@ -9,14 +9,19 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # they name no database as a prerequisite (see mk/own.mk), so they start only
 # after the verdicts, also under make -j. The hand-off views and documents
 # (mk/unit_handoff.mk) come last. Each part gives its verdict before the
-# target fails.
+# target fails. The parts after the verdicts build no layout (-o on every
+# level's final GDS): where a level's flow stopped, the hand-off's own
+# prerequisites once built the top's chain again beside a second make in the
+# same build folder (clean sign-off record, run top-l4r4); a missing layout
+# now fails the part that needs it.
+POST_VERDICT_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_FINAL))
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-verdicts || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory reset-x || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(POST_VERDICT_MAKE) own-checks || status=1; \
+	$(POST_VERDICT_MAKE) scan-shift || status=1; \
+	$(POST_VERDICT_MAKE) reset-x || status=1; \
+	$(POST_VERDICT_MAKE) handoff || status=1; \
 	exit $$status
 
 signoff-bishamon_bank: $(BUILD)/bishamon_bank/6_final.gds

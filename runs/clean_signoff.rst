@@ -241,3 +241,79 @@ budgets and bus plan were then written from top-l4r2 (``make
 integration-notes``, then ``INTEGRATION NOTES PASS``) and committed, with
 the abstract and the Liberty in handoff/. The top's part of the run took
 3 h 23 min (01:38 to 05:01 UTC) beside other work on the machine.
+
+Run top-l4r4: make signoff with the two-round ECO and the output guard
+-----------------------------------------------------------------------
+
+A fresh clone of commit 4bb328b with an empty build folder of its own
+(``/var/cache/bishamon/s10``) ran ``make -j2 THREADS=4
+build/bishamon_bank/6_final.gds build/bishamon_frontend/6_final.gds`` from
+12:45 to 14:53 UTC (2 h 8 min): synthesis and both partitions to GDS side by
+side at 6 threads. Both came out as the recorded route-8 and route-4: the
+front end's ``6_final.odb`` byte for byte, the bank's with the same figures
+at every stage and SPEF bodies equal to the recorded ones (its database
+files differ in bytes from global route on). Stage times: bank placement
+4.0 min, clock tree 4.7, global route 5.9, detailed route 71.7, marker ECO
+36.8 (4 threads); front end placement 6.0, clock tree 9.0, global route
+7.0, detailed route 55.0, input branch stage 19.2.
+
+The checkout was then brought to commit e1cbe20 (the top's ECO in two
+rounds with repeaters, and the partition output guard; no partition input
+changed) and ``make -j3 SIGNOFF_CORES=5 signoff`` started at 14:54. The
+top's clock-tree stage stopped on the resizer's cap: with the output guard
+its first hold repair found 2,132 endpoints (1,253 in top-l4r3) and
+inserted 1,900 cells, 10% of the cells, then RSZ-0060. The cap became 20%
+(commit af3404b) and a second ``make -j3 SIGNOFF_CORES=5 signoff`` started
+at 15:11, with the checkout at that commit.
+
+The first make had not ended. Its top-level recipe runs the own checks,
+the scan shift, the reset simulation and the hand-off after the verdicts
+whatever their result, and once its partition sign-off runs were done its
+hand-off step started the top's chain again from the clock tree, with the
+new commit's scripts, beside the second make's chain in the same build
+folder. The two chains ran a few minutes apart (the first one's finish
+stage ended at 17:28, the second one's started at 17:34) and wrote the same
+files; every stage's figures (timing, ECO, route and area
+lines) were the same in both logs, and only stage times differed, so the
+files that the second make's sign-off read are the same whichever chain
+wrote them last. The first make ended soon after 17:34 on its own-check step, whose
+flat-timing session read ``6_final.spef`` while the second chain's finish
+stage wrote it (a syntax error). The slew row was taken off the pending list
+(commit 117d360) before the second make's top sign-off started. Both
+chains' stages took longer than alone, since they shared the machine with
+each other and with the partitions' sign-off runs.
+
+Partitions in the second make: rebuilt nothing (their content stamps
+matched), sign-off again:
+
+::
+
+   SIGNOFF PASS bishamon_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bishamon_frontend: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` on each partition's layout of this run, from the
+project's own folder (where the lock check runs), 4 cores each:
+
+::
+
+   SIGNOFF PASS bishamon_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bishamon_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top (top-l4r4), at 6 threads: floorplan, global placement and placement
+byte for byte as top-l4r3's (1.4, 1.2 and 2.5 min); then
+
+===========================================  ==========================  ==========================
+Figure                                       top-l4r3                    top-l4r4
+===========================================  ==========================  ==========================
+hold cells after the tree stage              1,275                       2,139 (the output guard)
+tree stage, setup at SS / hold at FF         -7.3 / +10.0 ps             -7.5 / +10.0 ps
+global route, setup before / after repair    -23.1 / -9.3 ps             -21.6 / -12.9 ps (7 endpoints)
+global route, overflow                       0                           0
+detailed route                               70.3 min, 1 marker          49.9 min, 0 markers
+routed and extracted, setup / hold (flow)    +23.4 / -5.2 ps             +12.8 / +2.0 ps (with the guards)
+ECO round 1, pins over 280 ps at SS          128                         117
+ECO round 1                                  6 hold cells, 73 resized    no hold repair, 33 repeaters, 42 resized, 127 nets raised, 169 nets routed again, 0 markers, 39.2 min
+ECO round 2                                  (one round)                 setup +9.2 / hold -2.2 ps (guards, 32 endpoints) before; 40 pins over 280 ps (33 bank scan pins, left); 3 repeaters, 4 resized, 93 nets routed again, 0 markers, 37.9 min
+final report (flow)                          +18.7 / +6.9 ps             +12.6 ps setup at SS, +6.2 ps hold at FF
+cells                                        88,902, 2,786.6 um2         90,380, 2,889.7 um2
+===========================================  ==========================  ==========================
