@@ -9,8 +9,8 @@ These files are generated; do not edit them.
   views, one corner a session, written by `flow/stages/views.tcl`.
 
 `make handoff` writes them into build/handoff/ from the top's final
-database. The Liberty copies come from the run top-l4r3 (with the bank's
-route-8 and the front end's route-4), the `make signoff` of the top
-placement record; the abstract is the same byte for byte as top-l4r2's. The top's sign-off holds them to the ones that each run
+database. The Liberty copies come from the run top-l4r4 (with the bank's
+route-8 and the front end's route-4), the `make signoff` of the clean
+sign-off record; the abstract is the same byte for byte as top-l4r2's. The top's sign-off holds them to the ones that each run
 builds (`[[rebuilt]]` in signoff/bishamon.toml), so they are copied here
 again, by hand, whenever the top's final database changes.
