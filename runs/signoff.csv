@@ -5,18 +5,18 @@ bishamon,bench_probes_per_cycle,4
 bishamon,bench_probes_per_cycle_after_stall,4
 bishamon,bench_probes_per_cycle_hot_bank,1
 bishamon,bench_probes_per_cycle_random,3.236
-bishamon,cell_area_um2,2645.73
+bishamon,cell_area_um2,2740.43
 bishamon,core_area_um2,161350
 bishamon,die_area_um2,163038
 bishamon,excepted_endpoints,0
 bishamon,exceptions,2
-bishamon,hold_slack_ns,0.006879
+bishamon,hold_slack_ns,0.006183
 bishamon,period_ns,0.937
-bishamon,power_mw,236.682
-bishamon,setup_slack_ns,0.015634
+bishamon,power_mw,236.911
+bishamon,setup_slack_ns,0.019513
 bishamon,synth_cells,9912
-bishamon,timed_endpoints,18024
-bishamon,wire_length_um,409096
+bishamon,timed_endpoints,18050
+bishamon,wire_length_um,409799
 bishamon_bank,bench_insert_interval_cycles,2
 bishamon_bank,bench_latency_max_cycles,19
 bishamon_bank,bench_probes_per_cycle,4
