@@ -317,3 +317,42 @@ ECO round 2                                  (one round)                 setup +
 final report (flow)                          +18.7 / +6.9 ps             +12.6 ps setup at SS, +6.2 ps hold at FF
 cells                                        88,902, 2,786.6 um2         90,380, 2,889.7 um2
 ===========================================  ==========================  ==========================
+
+The top's sign-off run in the second make (``signoff run signoff/bishamon.toml
+-j 5``, 17:36 to 18:21 UTC):
+
+::
+
+   PASS  design, placement, size, structure, grid, equiv, crossings, parasitics, bench, coverage,
+         corners, exceptions, constrained, sdc, power, routing, gatesim (24 of 24), lvs, mutants, levels, goals
+   PASS  electrical   13 of 13 items passed (slew at SS 0 pins over, worst _08896_/Y 0.284 ns; TT 0.2515 ns; FF 0.2486 ns)
+   PASS  slack        30 of 30 items passed (setup +19.5 ps at SS, hold +6.2 ps at FF)
+   PASS  clocks       10 of 10 items passed (clock-pin slew 51.4 ps at TT; port skew 28.8 ps at SS)
+   PASS  ir           VDD 1.5451 %, VSS 1.1889 % (at most 2)
+   FAIL  rebuilt      1 of 4 items passed: the committed hand-off Liberty at SS, TT and FF was top-l4r3's
+   FAIL  record       cell_area_um2: 2740.4, recorded as 2645.7 (within 52.9)
+   OPEN  drc          rule/M4.W.3: 15767 markers [open: tool row]
+   SIGNOFF FAIL bishamon (not signed off): 27 passed; failed: rebuilt, record; open: drc
+
+Slew, which no earlier top had met after its detailed route, passes at
+every corner with 36 ps to spare at SS, and so does every other check of
+the layout; the M4.W.3 markers stay a tool row (15,767, tried again). The
+two failures are of committed copies of this run's own outputs: the
+hand-off Liberty (2,000 entries, from the new clock insertion and the
+guard's hold cells) and the recorded cell area (+94.7 um2, most of it the
+2,139 hold cells of the tree stage). The Liberty was copied into handoff/
+from the run and the recorded figures renewed (``signoff run --only
+size,slack,power,routing,exceptions,constrained,bench,rebuilt,record
+--record``, then ``--only placement,macros,corners,parasitics,record
+--record``): rebuilt then passes, and the whole run's checks stand at PASS
+but for the drc tool row. So the top is OPEN on the tool row on this
+layout, but from ``--only`` runs after the whole run, not from one whole
+run; a clean ``make signoff`` at a commit that holds these copies is the
+next step. ``signoff run --release`` was not run on the top.
+
+Flat timing on the finish stage's extraction (``make OWN_SOURCE=flow
+flat-timing``, beside the sign-off run): setup +13.1 ps at SS, hold
++11.5 ps at SS and +5.9 ps at FF, every bus-plan segment positive at both
+corners (least: bank 2's request segment 0 at SS, hold +11.5 ps; bank 3's
+request segment 2 at FF, hold +6.4 ps), FLAT TIMING PASS. Bank 1's return
+hop, -2.2 ps at SS in top-l4r3, now passes, so its pending row is removed.
