@@ -12,39 +12,32 @@ with 20 SRAM macros.
 
 The design is not signed off. The full-size RTL passes its testbench at
 every level with full line and branch coverage, and is frozen apart from one
-listed change. The latest `make -j3 THREADS=4 SIGNOFF_CORES=5 signoff` ran
-in a kept build folder at commit 96aaddc (run top-l4r3, "Top-level
-placement"); the last whole run from a clean checkout is top-l4r2 ("Whole
-sign-off run from a clean checkout"). In top-l4r3 both partitions are
-SIGNOFF PASS: the bank's route-8 (rebuilt byte for byte, +14.1 ps setup,
-+5.9 ps hold) and the front end's route-4 (+3.7 ps, +6.0 ps), which is
-route-3 with a stage that delays the lane pins' short hold paths at their
-register pins, or where they leave the ready logic's long paths, against
-lane inputs that change 60 ps before its clock (design review B7). With it,
-the top's sign-off slack passes at every corner and mode: the lane-input
-hold misses (up to -9.1 ps at FF in top-l4r2) and the lane-input setup miss
-(-0.4 ps) are closed, since the top no longer buffers those stems. The top
-(four partitions in a 3.64:1 long leg) routes with no marker, and routing,
-LVS, equivalence, clocks, gate simulation, mutants and the static drop pass.
-Flat timing now passes (setup +6.6 ps at SS, hold +2.9 ps at FF; top-l4r2:
--38.4 and -11.3 ps). What stayed open at the top in top-l4r3: slew on 3
-pins at SS, up to 0.381 ns, on hops of 213 to 222 um round a bank; flat
-hold at SS, -2.2 ps on bank 1's 14 um return hop, the bus-plan table's one
-negative segment; and the M4.W.3 tool row. The make run's own verdict for
-the top was FAIL on three stale entries (the slew row taken off, the
-hand-off Liberty and the recorded slack of top-l4r2), and OPEN once they
-were brought to top-l4r3 by `--only` runs. Since then the top's ECO puts a
-repeater halfway on every slew pin more than 120 um from its driver and
-runs in two rounds, and the top's repair stages hold paths out of the
-partitions with 20 ps more hold uncertainty (design review B8). By hand on
-top-l4r3's routed top (trial top-l4r3-rep, not a make run) that gave 0 slew
-pins at every corner (worst 0.2822 ns at SS), sign-off slack passing (+16.0
-ps setup, +6.9 ps hold) and flat timing passing (hold +16.2 ps at SS, +2.4
-ps at FF), so the slew row is off the pending list; a whole `make signoff`
-of the flow with these changes is not recorded yet. Every miss is listed in
+listed change. The latest run, top-l4r4, began in an empty build folder on
+a fresh clone ("Whole sign-off run from a clean checkout", run top-l4r4):
+both partitions were rebuilt from synthesis as the recorded route-8 and
+route-4 and are SIGNOFF PASS, in `make signoff` and in `signoff run
+--release`. The top was rebuilt from its floorplan in `make -j3
+SIGNOFF_CORES=5 signoff` at commit 117d360, with the top's ECO in two
+rounds that put a repeater halfway on every long slew hop and with 20 ps
+more hold uncertainty on paths out of the partitions in the repair stages
+(design review B8). Its sign-off passes every check of the layout: slew at
+every corner (worst 0.284 ns at SS; top-l4r3 missed on 3 pins up to
+0.381 ns), setup +19.5 ps at SS, hold +6.2 ps at FF, routing with 0 router
+markers, LVS, static drop (VDD 1.55%, VSS 1.19%), clocks, equivalence, gate
+simulation and mutants. Flat timing across the levels passes (setup
++13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF), every bus-plan
+segment is positive at both corners, and the own checks, the scan shift and
+the reset simulation pass. The top's verdict in that run was SIGNOFF FAIL on
+two committed copies of the run's own outputs, the hand-off Liberty and the
+recorded cell area, with the M4.W.3 tool row open; both were renewed from the
+run and pass in `--only` runs, so the top stands OPEN on the tool row alone,
+but not from one whole run, and `signoff run --release` was not run on the
+top. The run's make was started twice (the first stopped at the top's tree
+stage on the resizer's cap and, unnoticed, went on to rebuild the top beside
+the second; the record gives the details). Every open item is listed in
 signoff/pending with its cause and what was tried.
 
-![Routed top level (top-l4r3): the front end and banks 0 to 2 along the long leg, bank 3 and the output stage above bank 2](runs/pictures/bishamon_6_final.png)
+![Routed top level (top-l4r4): the front end and banks 0 to 2 along the long leg, bank 3 and the output stage above bank 2](runs/pictures/bishamon_6_final.png)
 
 ![Routed bank partition (route-8): four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
 
@@ -62,10 +55,10 @@ the detailed route on a changed netlist, which route-8 is ("Bank routing").
 ## Targets and measured results
 
 The RTL of these figures is that of the freeze commit 4174bc9 with the bank's reset-gate change (b9446d1). Sign-off
-figures are from the `make signoff` of run top-l4r3 (the bank's route-8,
-rebuilt byte for byte, the front end's route-4 and the top's top-l4r3) where
-the row names it, and otherwise from the whole `make signoff` of the clean
-sign-off record (top-l4r2, with the front end's route-3). Each row names the
+figures are from the `make signoff` of run top-l4r4 (the bank's route-8 and
+the front end's route-4, both rebuilt from an empty build folder, and the
+top's top-l4r4) where the row names it, and otherwise from the earlier runs
+that the row names. Each row names the
 run or record that made it.
 
 | Target | Specification | Measured | Run |
@@ -77,29 +70,29 @@ run or record that made it.
 | Bank cells (synthesis) | about 24,000 | 24,999 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
 | Front-end cells (synthesis) | about 18,000 | 29,320 | `make synth-bishamon_frontend` |
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
-| Setup at SS, routed and extracted, top (partition views) | no negative slack | +15.6 ps (`res_ready[1]` into `res_data`; top-l4r2: -0.4 ps on `in_valid[2]`) | sign-off slack, top-l4r3 |
+| Setup at SS, routed and extracted, top (partition views) | no negative slack | +19.5 ps (top-l4r3: +15.6 ps) | sign-off slack, top-l4r4 |
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | "Own checks on placed data"; top-l4 |
 | Long leg aspect | about 3.5:1 | 3.64:1 (own check, held to 3.5:1 +- 0.2) | "Top-level placement", top-l4 |
 | Setup at SS, routed and extracted, bank | no negative slack | +14.1 ps (+16.4 ps before the ECO's re-route of three marker nets, no threshold polish) | sign-off slack, route-8 |
 | Setup at SS, routed and extracted, front end | no negative slack | +3.7 ps | sign-off slack, route-4 |
-| Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.0 ps / +6.9 ps (top-l4r2: -9.1 ps on three lane-input opcode bits) | sign-off slack, route-8 / route-4 / top-l4r3 |
+| Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.0 ps / +6.2 ps | sign-off slack, route-8 / route-4 / top-l4r4 |
 | Register clock skew at SS, partitions | about 30 ps aim | 51 ps bank, 60 ps front end (missed) | `6_final` register latency, route-8 / route-3 (route-4 keeps route-3's tree) |
 | Clock-pin slew at TT | at most 60 ps | met in both partitions | sign-off clocks |
-| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top 3 pins up to 0.381 ns at SS in top-l4r3 (missed); the two-round ECO with repeaters by hand on that layout: 0 pins, worst 0.2822 ns | sign-off electrical, route-8 / top-l4r3, trial top-l4r3-rep |
+| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top met (worst 0.284 ns at SS; top-l4r3: 3 pins up to 0.381 ns) | sign-off electrical, route-8 / top-l4r4 |
 | IR drop inside the partitions | 1% of the 3% share | front end passes; bank VDD 0.881%, VSS 0.825% | sign-off ir, route-8 |
-| IR drop at the top | 2% of the 3% share | VDD 1.54%, VSS 1.19% | sign-off ir, top-l4r3 |
+| IR drop at the top | 2% of the 3% share | VDD 1.55%, VSS 1.19% | sign-off ir, top-l4r4 |
 | Global route, partitions / top | no overflow | 0 / 0 | "Bank routing", route-8; "Top-level placement", top-l4r2 |
 | Bus crossings past `u_bank0` and `u_bank1` | at most 70% of derated tracks | band 27% / 30%, north channel 59% / 48%, south channel 54% / 24% (global route) | top-l4 crossing report |
 | DRC, LVS (metal trace), both partitions | clean | clean | sign-off drc, lvs, routing |
-| DRC, LVS, routing, top | clean | LVS and routing clean, 0 router markers; M4.W.3 (15,644) on the partitions' RAM supply straps (tool row, tried again) | sign-off, top-l4r3 |
-| Clock-pin slew, top | at most 60 ps | 48.3 ps at TT | sign-off clocks, top-l4r3 |
-| SLVT share | at most 25% of cells | unit 2.7% (bank 3.0%, front end 2.5%, top 1.1%) | own checks, top-l4r3 |
-| Utilization after routing, bank / front end | (starting figure only) | 55.6% / 60.7% | own checks, top-l4r3 |
-| Flat timing at SS / FF, all levels | no negative slack | setup +6.6 ps at SS, hold +2.9 ps at FF (pass; top-l4r2: -38.4 / -11.3 ps); hold at SS, not judged by the check, -2.2 ps on bank 1's return hop (listed) | own checks, top-l4r3 |
-| Bus-plan table, every station segment | positive slack at both corners | every station-to-station segment positive; one hop out of a partition misses hold at SS (bank 1's return into station 0, -2.2 ps, listed); with the partition output guard by hand on that layout, flat hold at SS +16.2 ps | own checks, top-l4r3; trial top-l4r3-rep |
+| DRC, LVS, routing, top | clean | LVS and routing clean, 0 router markers; M4.W.3 (15,767) on the partitions' RAM supply straps (tool row, tried again) | sign-off, top-l4r4 |
+| Clock-pin slew, top | at most 60 ps | 51.4 ps at TT | sign-off clocks, top-l4r4 |
+| SLVT share | at most 25% of cells | unit 2.6% (bank 3.0%, front end 2.5%, top 1.0%) | own checks, top-l4r4 |
+| Utilization after routing, bank / front end | (starting figure only) | 55.6% / 60.7% | own checks, top-l4r4 |
+| Flat timing at SS / FF, all levels | no negative slack | setup +13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF (pass; top-l4r3's hold at SS -2.2 ps on bank 1's return hop is closed) | own checks, top-l4r4 |
+| Bus-plan table, every station segment | positive slack at both corners | every segment positive at SS and FF (least hold +11.5 ps at SS, +6.4 ps at FF) | own checks, top-l4r4 |
 | Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops (and each partition's 8 chains) | `make scan-shift` in `make signoff`, top-l4r3 |
-| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF FAIL in `make signoff` (the slew row had been taken off on a trial's evidence, the hand-off Liberty and the recorded slack were top-l4r2's); with the list, the Liberty and the record brought to top-l4r3, OPEN on slew and the M4.W.3 tool row (`--only` runs, not one whole run) | "Top-level placement", top-l4r3 |
+| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF FAIL in `make signoff` on the committed hand-off Liberty and recorded cell area of top-l4r3, OPEN on the M4.W.3 tool row; with both renewed from the run, OPEN on the tool row alone (`--only` runs, not one whole run) | clean sign-off record, top-l4r4 |
 | Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built by `make signoff` of top-l4r3: abstract read back and placed (pass); abstract and Liberty committed in handoff/ and equal to the built ones (rebuilt passes); integration notes, budgets and bus plan regenerated from top-l4r3 after the run (its notes check failed on the notes of top-l4r2) | `make handoff`, top-l4r3 |
 
 ## Layout
@@ -152,7 +145,14 @@ after the top's clock tree and global route (10 min, in a make of their
 own after the first attempt stopped): the partitions' sign-off runs beside
 the top's detailed route (70 min there), the top's ECO (47 min), its
 sign-off (about 70 min at five cores), then the own checks, the scan
-shift, the reset simulation and the hand-off. The front end's input branch stage
+shift, the reset simulation and the hand-off. In run top-l4r4 the partitions
+took 2 h 8 min from a clean clone (synthesis to GDS, side by side at 6
+threads) and the top 3 h 10 min from its tree stage to the end of its
+sign-off, beside a second copy of its own chain (clean sign-off record):
+detailed route 50 min, the ECO's two rounds 39 and 38 min, the sign-off 45
+min at five cores. After its verdicts, `make signoff` builds no layout, so a
+level whose flow stopped fails the later parts instead of being built again
+by them. The front end's input branch stage
 (`5_5_branches`, after the threshold polish) takes 20 min at 6 threads.
 `make handoff` writes the hand-off views into `build/handoff/` from the
 final databases of every level: the GDS that the top's sign-off reads, the
