@@ -194,7 +194,8 @@ Findings
        stand over, and runs twice, so that the second round judges the
        first one's new routes.
      - flat timing and the bus-plan table (own checks); top sign-off
-       (electrical); top placement record, trial top-l4r3-rep
+       (electrical); top placement record, trial top-l4r3-rep; clean
+       sign-off record, run top-l4r4
    * - R1
      - An old probe sits in a request station while ``rst_n`` is low for one
        edge. The front end restarts its sequence numbers and credits, the

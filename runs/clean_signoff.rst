@@ -356,3 +356,17 @@ flat-timing``, beside the sign-off run): setup +13.1 ps at SS, hold
 corners (least: bank 2's request segment 0 at SS, hold +11.5 ps; bank 3's
 request segment 2 at FF, hold +6.4 ps), FLAT TIMING PASS. Bank 1's return
 hop, -2.2 ps at SS in top-l4r3, now passes, so its pending row is removed.
+
+After the verdicts the second make ran the own checks on the sign-off run's
+layouts (OWN CHECKS PASS: utilization, channels of 10.8 to 11.7 um, the long
+leg's 3.64:1 and the SLVT share of 2.6%; FLAT TIMING PASS and BUS PLAN PASS,
+with the figures above), the scan shift at every level (``SCAN_SHIFT PASS
+bishamon: 8 of 8 chains, 44687 flops, 5877 cycles at 10 ns``, and each
+partition's 8 chains), the four-state reset simulation (``RESET_X PASS: 605
+edges, reset of 5 edges``) and the hand-off: the abstract read back and
+placed in the partitioner's notch (``ABSTRACT CHECK PASS``), and the
+integration notes' check failed, since the committed notes were those of
+top-l4r3 (``INTEGRATION NOTES FAIL``); ``make`` ended with an error (exit 2)
+on the top's FAIL and that check. The notes, the budgets and the bus plan
+were then written from top-l4r4 (``make integration-notes``, ``make
+handoff-docs``, with ``-o`` on the final layouts) and committed.

@@ -438,3 +438,13 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers
      - slew 1 pin at 0.341 ns (one round), 0 pins, worst 0.2822 ns (two rounds)
      - top_placement.rst
+   * - 2026-12-27 top-l4r4
+     - bishamon
+     - ``make signoff`` from an empty build folder (partitions from synthesis as route-8 and route-4, SIGNOFF PASS, also ``--release``); the top from its floorplan with the two-round ECO and the output guard; make started twice (tree stage cap); sign-off FAIL on the stale hand-off Liberty and recorded cell area, renewed by ``--only`` runs
+     - -12.9 global route, +12.8 routed (flow), +19.5 at sign-off
+     - 0 at sign-off
+     - +1.3 global route, +6.2 at sign-off
+     - 0
+     - 0 router markers; M4.W.3 15,767 (tool row)
+     - slew 0 pins (worst 0.284 ns); VDD 1.55%, VSS 1.19%; flat +13.1 / +11.5 (SS) / +5.9 (FF) ps
+     - clean_signoff.rst

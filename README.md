@@ -91,9 +91,9 @@ run or record that made it.
 | Utilization after routing, bank / front end | (starting figure only) | 55.6% / 60.7% | own checks, top-l4r4 |
 | Flat timing at SS / FF, all levels | no negative slack | setup +13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF (pass; top-l4r3's hold at SS -2.2 ps on bank 1's return hop is closed) | own checks, top-l4r4 |
 | Bus-plan table, every station segment | positive slack at both corners | every segment positive at SS and FF (least hold +11.5 ps at SS, +6.4 ps at FF) | own checks, top-l4r4 |
-| Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops (and each partition's 8 chains) | `make scan-shift` in `make signoff`, top-l4r3 |
+| Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops (and each partition's 8 chains) | `make scan-shift` in `make signoff`, top-l4r4 |
 | Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF FAIL in `make signoff` on the committed hand-off Liberty and recorded cell area of top-l4r3, OPEN on the M4.W.3 tool row; with both renewed from the run, OPEN on the tool row alone (`--only` runs, not one whole run) | clean sign-off record, top-l4r4 |
-| Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built by `make signoff` of top-l4r3: abstract read back and placed (pass); abstract and Liberty committed in handoff/ and equal to the built ones (rebuilt passes); integration notes, budgets and bus plan regenerated from top-l4r3 after the run (its notes check failed on the notes of top-l4r2) | `make handoff`, top-l4r3 |
+| Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built by `make signoff` of top-l4r4: abstract read back and placed (pass); the committed Liberty renewed from the run (rebuilt then passes), the abstract unchanged; integration notes, budgets and bus plan written from top-l4r4 after the run (its notes check failed on the notes of top-l4r3) | `make handoff`, top-l4r4 |
 
 ## Layout
 
