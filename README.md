@@ -17,7 +17,8 @@ a fresh clone ("Whole sign-off run from a clean checkout", run top-l4r4):
 both partitions were rebuilt from synthesis as the recorded route-8 and
 route-4 and are SIGNOFF PASS, in `make signoff` and in `signoff run
 --release`. The top was rebuilt from its floorplan in `make -j3
-SIGNOFF_CORES=5 signoff` at commit 117d360, with the top's ECO in two
+SIGNOFF_CORES=5 signoff` at commit af3404b (the pending list brought to
+117d360 before the top's sign-off), with the top's ECO in two
 rounds that put a repeater halfway on every long slew hop and with 20 ps
 more hold uncertainty on paths out of the partitions in the repair stages
 (design review B8). Its sign-off passes every check of the layout: slew at
