@@ -1,4 +1,8 @@
 SIGNOFF_CORES ?= 8
+# The top's run comes last and alone (it waits for both partitions' runs), so
+# it may take more cores than the partitions' runs, which overlap the top's
+# place and route: make signoff SIGNOFF_CORES=5 SIGNOFF_CORES_bishamon=12.
+SIGNOFF_CORES_bishamon ?= $(SIGNOFF_CORES)
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # SIGN-OFF RUNS
@@ -44,7 +48,7 @@ $(BUILD)/bishamon/power_sources.checked: $(BUILD)/bishamon/power_sources.toml si
 
 $(addprefix signoff-,$(LEVELS)):
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(@:signoff-%=%) \
+	-signoff run signoff/$(@:signoff-%=%).toml -j $(or $(SIGNOFF_CORES_$(@:signoff-%=%)),$(SIGNOFF_CORES)) --out $(SIGNOFF_OUT)/$(@:signoff-%=%) \
 	  > $(SIGNOFF_OUT)/$(@:signoff-%=%).log 2>&1
 	@tail -n 1 $(SIGNOFF_OUT)/$(@:signoff-%=%).log
 
