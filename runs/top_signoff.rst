@@ -268,3 +268,53 @@ and the M4.W.3 markers at the partitions' RAM and register-file pins. levels
 is open because the bank's own run is OPEN. The run took about 40 minutes
 on 6 cores; drc, which covered 352 of the die's 1,760 windows, ended last,
 39 minutes in.
+
+M4.W.3 with the memories' LEF pins in the GDS (trial on top-l4r4)
+-----------------------------------------------------------------
+
+The top's M4.W.3 markers (15,767 in top-l4r4) stand as a tool row: each
+partition's own drc draws its RAMs' and register files' LEF pins, since the
+kit has no layout for them, while the top's drc reads the partitions' GDS,
+where those cells are empty. The marker at (409.75, 101.76) in top-l4r4's
+drc windows, on the RAM ``g_slot[0]`` of ``u_bank2``, shows what the deck
+sees: the bank's grid lands on each RAM supply strap with a V4 pair and an
+M4 patch of 0.216 x 0.096 um under its M5 strap, and with no strap drawn
+the patch alone is 0.096 um tall, an even multiple (4) of M4's minimum
+width. In two windows of the bank's own drc (seed 2 of the drc-window runs
+on route-8), where the partition's run drew 29 straps and 261 such patches,
+the patches merge into the straps and the deck gave no M4.W.3 marker.
+
+The trial drew the straps in the GDS itself. ``scripts/macro_pins_gds.py``
+wrote a GDS with one cell for ``fakeram_256x128`` and one for
+``fakeregfile_64x64``, holding the RECTs of every PIN of the kit's LEF on
+the M4 drawing layer (486 and 245 shapes, no obstructions, in the database
+unit of the kit's cell GDS). The partitions' final DEF of top-l4r4 were
+streamed again with it by the platform's ``def2stream.py`` (the finish
+stage's command with that GDS added and no cell allowed empty), the top's
+DEF with those two partition GDS, and configurations that differ from the
+committed ones only in those GDS paths ran
+``signoff run ... --only drc,lvs -j 2`` on each partition and
+``--only drc -j 3`` on the top. Only M4 differs from the committed GDS (an
+XOR of every layer).
+
+::
+
+   bank       PASS  lvs   7 of 7 items passed
+              FAIL  drc   rule/M4.S.2: 32 of 'Min. horizontal spacing between M4 : 40nm'
+                          at (48.03, 38.94) ... ; 37 of 182 windows
+   front end  PASS  lvs   7 of 7 items passed
+              PASS  drc   36 of 143 windows
+   top        FAIL  drc   rule/M4.S.2: 240 of 'Min. horizontal spacing between M4 : 40nm'
+                          rule/M4.W.5: 4 of 'Min. horizontal width of M4 : 44nm'
+                          (no M4.W.3 marker); 341 of 1,705 windows, 3,686 s
+
+The M4.W.3 markers are gone, and the kit's abstract itself now breaks two
+rules. At (48.03, 38.94) in the bank, the LEF's signal pin ``rd_out[0]``
+(0.024 x 0.024 um at the RAM's west edge) stands 24 nm west of the end of
+the VSS strap in the same track, against 40 nm; the four M4.W.5 markers lie
+on register-file pins in the front end's column, 24 nm wide against 44 nm.
+Both are the abstract's own shapes, which neither partition's run judges in
+a black box. So drawing the kit's abstract as layout does not give a clean
+GDS either, the flow streams the memories' cells empty as before, and the
+row stays a tool row with this attempt in its reason. The trial's
+configurations and GDS were not kept in the project.
