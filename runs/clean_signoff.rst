@@ -370,3 +370,130 @@ top-l4r3 (``INTEGRATION NOTES FAIL``); ``make`` ended with an error (exit 2)
 on the top's FAIL and that check. The notes, the budgets and the bus plan
 were then written from top-l4r4 (``make integration-notes``, ``make
 handoff-docs``, with ``-o`` on the final layouts) and committed.
+
+Run release-1.0: one make signoff from a clean checkout
+-------------------------------------------------------
+
+A fresh clone of commit 7fb04e6 with an empty build folder of its own
+(``/var/cache/bishamon/s11``) ran one ``make -j3 SIGNOFF_CORES=5
+SIGNOFF_CORES_bishamon=12 signoff`` from 19:06:54 to 23:17 UTC on
+2026-12-27 (4 h 10 min), exit status 0. Nothing else was started in that
+build folder. The make built every level from synthesis, ran ``signoff
+run`` on each level, then the own checks, the scan shift, the four-state
+reset simulation and the hand-off. The top's sign-off run had 12 cores,
+since it runs alone after the partitions' runs (``SIGNOFF_CORES_bishamon``,
+new in 7fb04e6); the partitions' runs had 5 each, beside the top's place
+and route. A drc trial on other layouts (top sign-off record, "M4.W.3 with
+the memories' LEF pins in the GDS") ran on 2 to 3 cores beside the
+partitions until 20:45.
+
+Stage ends, from the logs' times (6 threads each):
+
+=================  ==========================================  ==========================================
+Level              Stages (minutes)                             Views and sign-off
+=================  ==========================================  ==========================================
+bishamon_bank      synthesis and floorplan 0.5, global          views 20:32:49; ``signoff run`` (5 cores)
+                   placement 1.3, placement 0.6, clock tree     to 20:42, SIGNOFF PASS
+                   2.5, global route 3.2, detailed route
+                   45.7, ECO 1.1, marker ECO 28.6, threshold
+                   polish, fill and finish 1.7
+bishamon_frontend  synthesis and floorplan 0.6, global          views 20:13:08; ``signoff run`` (5 cores)
+                   placement 1.8, placement 0.8, clock tree     to 20:24:50, SIGNOFF PASS
+                   4.9, global route 4.6, detailed route
+                   34.6, ECO and marker ECO 1.9, threshold
+                   polish 0.8, input branch stage 13.4, fill
+                   and finish 1.5
+bishamon           floorplan and bumps 20:33:50, placement      hand-off views 22:28:57; ``signoff run``
+                   2.3, clock tree 2.6, global route 5.7,       (12 cores) 22:28:57 to 22:53:54, SIGNOFF OPEN
+                   detailed route 36.7, ECO round 1 33.7,
+                   ECO round 2 33.0, finish 0.6
+=================  ==========================================  ==========================================
+
+The layouts repeat the recorded ones. The front end's ``6_final.odb`` and
+the top's databases up to the clock tree are byte for byte those of run
+top-l4r4 (route-4 and top-l4r4); the bank's database differs in bytes, as
+in top-l4r4, with the same timing view at SS byte for byte; every timing,
+repair, route and area line of the top's stage logs from global route to
+the finish is the same as in top-l4r4 (0 overflow, -12.9 ps at global
+route, ECO rounds of 33 and 3 repeaters, 90,380 instances, 2,889.7 um2 of
+cells in the flow's count, +12.6 ps setup at SS and +6.2 ps hold at FF in
+the flow's final report). So the documents that name route-8, route-4 and
+top-l4r4 (budgets, bus plan, integration notes, pictures) describe these
+layouts too; the notes check of this run says so
+(``INTEGRATION NOTES PASS: 5 sections of doc/integration.rst agree with run
+top-l4r4``).
+
+Verdicts in the make (the partitions' runs find no lock folder beside the
+clone, so lock is N/A there):
+
+::
+
+   bishamon_bank        SIGNOFF PASS   28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   bishamon_frontend    SIGNOFF PASS   28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   bishamon             SIGNOFF OPEN   29 passed; open: drc; not applicable: lock, frozen, antenna, faults
+
+The top's run, failing and noted items only:
+
+::
+
+   PASS  rebuilt      4 of 4 items passed (the committed abstract and Liberty equal the rebuilt ones)
+   PASS  electrical   13 of 13 items passed (slew at SS 0 pins over, worst 0.284 ns)
+   PASS  slack        30 of 30 items passed (setup +19.5 ps at SS, hold +6.2 ps at FF)
+   PASS  ir           2 of 2 items passed (VDD 1.5451 %, VSS 1.1889 %, at most 2)
+   PASS  lvs          7 of 7 items passed
+           note: traced to their pins, and not checked inside: bishamon_bank, bishamon_frontend
+   OPEN  drc          3 of 4 items passed, 1497 s
+           fail rule/M4.W.3: 15767 of 'M4 vertical width may not be an even integer multiple of its
+                minimum width' at (409.75, 271.68) in bishamon ... [open: tool: ...]
+           note: the deck ran on 341 of the die's 1705 windows; --seed draws others
+   PASS  levels       2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF OPEN bishamon (not signed off): 29 passed; open: drc; not applicable: lock, frozen, antenna, faults
+
+So the top is OPEN on the M4.W.3 tool row alone, from one whole run, with
+every other check passing (slew, setup, hold, IR drop, clocks, routing,
+LVS, equivalence, gate simulation from every start, mutants, the rebuilt
+views and the recorded figures).
+
+After the verdicts, on the sign-off runs' layouts:
+
+::
+
+   FLAT TIMING PASS      setup +13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF (157,520 cells)
+   BUS PLAN PASS         every segment positive at SS and FF (least hold +6.4 ps at FF, bank 3's
+                         station 1 to u_bank3)
+   OWN CHECKS PASS       utilization 50.8% / 55.0% at the start (55.6% / 60.7% routed), channels
+                         10.8 to 11.7 um, long leg 3.64:1, SLVT 2.6% of the unit's cells
+   SCAN_SHIFT PASS bishamon_bank: 8 of 8 chains, 7483 flops, 1224 cycles at 10 ns
+   SCAN_SHIFT PASS bishamon_frontend: 8 of 8 chains, 10973 flops, 1660 cycles at 10 ns
+   SCAN_SHIFT PASS bishamon: 8 of 8 chains, 44687 flops, 5877 cycles at 10 ns
+   RESET_X PASS: 605 edges, reset of 5 edges, 3715 operations accepted, 3112 results taken
+   INTEGRATION NOTES PASS: 5 sections of doc/integration.rst agree with run top-l4r4
+   ABSTRACT CHECK PASS: build/handoff/bishamon.lef, 543.024 x 300.240 um, 803 signal pins and 84
+                        bumps as in the database, placed in a 583 x 340 um die with a 394.6 x
+                        149.2 um partitioner in the notch
+   BUDGETS: negative slack at no port
+
+The own-check report is the same as top-l4r4's, line for line.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release -j 4 --out ...`` on each level's
+layouts of this run, from a worktree of commit 7fb04e6 beside the project's
+folder (where the lock check finds the locked limits) whose build folder is
+this run's: the partitions' during the top's place and route, the top's
+beside the make's own run of the top.
+
+::
+
+   SIGNOFF PASS bishamon_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bishamon_frontend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL bishamon (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, faults
+
+The top's release run (22:35 to 23:28 UTC) passes the lock and every other
+check, and fails only on drc: the release bars allow no open item, and the
+M4.W.3 tool row (15,767 markers, the same as in the make's run) is open.
+The top is therefore not released as signed off; release 1.0 goes on from
+this run's layouts with that row open, as the README says.

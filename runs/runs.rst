@@ -448,3 +448,23 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers; M4.W.3 15,767 (tool row)
      - slew 0 pins (worst 0.284 ns); VDD 1.55%, VSS 1.19%; flat +13.1 / +11.5 (SS) / +5.9 (FF) ps
      - clean_signoff.rst
+   * - 2026-12-27 top-l4r4-pins
+     - all
+     - trial: top-l4r4's partitions and top streamed again with the kit LEF's memory pins drawn in the memories' cells; ``--only drc,lvs`` on each partition, ``--only drc`` on the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top: M4.W.3 0 (15,767 before), M4.S.2 240, M4.W.5 4; bank: M4.S.2 32; front end drc passes; LVS passes at both partitions
+     - no layout change
+     - top_signoff.rst
+   * - 2026-12-27 release-1.0
+     - all
+     - one ``make signoff`` from a fresh clone of 7fb04e6 and an empty build folder (4 h 10 min): partitions as route-8 and route-4, SIGNOFF PASS (also ``--release``); top as top-l4r4, stage for stage, SIGNOFF OPEN on the M4.W.3 tool row alone; own checks, scan shift, reset simulation and hand-off pass
+     - -12.9 global route, +12.6 routed (flow), +19.5 at sign-off
+     - 0 at sign-off
+     - +6.2 at sign-off
+     - 0
+     - 0 router markers; M4.W.3 15,767 (tool row)
+     - slew 0 pins (worst 0.284 ns); VDD 1.55%, VSS 1.19%; flat +13.1 / +11.5 (SS) / +5.9 (FF) ps
+     - clean_signoff.rst

@@ -10,37 +10,50 @@ unit. The design is built in ASAP7 at 1.067 GHz (937 ps) as a top with bus
 stations, one front-end partition and four placements of one bank partition,
 with 20 SRAM macros.
 
-The design is not signed off. The full-size RTL passes its testbench at
-every level with full line and branch coverage, and is frozen apart from one
-listed change. The latest run, top-l4r4, began in an empty build folder on
-a fresh clone ("Whole sign-off run from a clean checkout", run top-l4r4):
-both partitions were rebuilt from synthesis as the recorded route-8 and
-route-4 and are SIGNOFF PASS, in `make signoff` and in `signoff run
---release`. The top was rebuilt from its floorplan in `make -j3
-SIGNOFF_CORES=5 signoff` at commit af3404b (the pending list brought to
-117d360 before the top's sign-off), with the top's ECO in two
-rounds that put a repeater halfway on every long slew hop and with 20 ps
-more hold uncertainty on paths out of the partitions in the repair stages
-(design review B8). Its sign-off passes every check of the layout: slew at
-every corner (worst 0.284 ns at SS; top-l4r3 missed on 3 pins up to
-0.381 ns), setup +19.5 ps at SS, hold +6.2 ps at FF, routing with 0 router
-markers, LVS, static drop (VDD 1.55%, VSS 1.19%), clocks, equivalence, gate
-simulation and mutants. Flat timing across the levels passes (setup
-+13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF), every bus-plan
-segment is positive at both corners, and the own checks, the scan shift and
-the reset simulation pass. The top's verdict in that run was SIGNOFF FAIL on
-two committed copies of the run's own outputs, the hand-off Liberty and the
-recorded cell area, with the M4.W.3 tool row open; both were renewed from the
-run and pass in `--only` runs, so the top stands OPEN on the tool row alone,
-but not from one whole run, and `signoff run --release` was not run on the
-top. The run's make was started twice (the first stopped at the top's tree
-stage on the resizer's cap and, unnoticed, went on to rebuild the top beside
-the second; the record gives the details). Every open item is listed in
-signoff/pending with its cause and what was tried.
+The design is not signed off: the top level is SIGNOFF OPEN on one item, the
+M4.W.3 markers that the sign-off command reports inside the partitions at
+their RAMs' supply straps, a tool row (see below). Release 1.0 is commit
+7fb04e6, built and judged by one `make signoff` from a fresh clone with an
+empty build folder, run release-1.0 (4 h 10 min, exit status 0; clean
+sign-off record, "Run release-1.0"):
 
-![Routed top level (top-l4r4): the front end and banks 0 to 2 along the long leg, bank 3 and the output stage above bank 2](runs/pictures/bishamon_6_final.png)
+- Bank and front end: SIGNOFF PASS, and SIGNOFF PASS under `signoff run
+  --release` (29 checks, the lock included). The bank is route-8 (setup
+  +14.1 ps at SS, hold +5.9 ps at FF), the front end route-4 (+3.7 ps,
+  +6.0 ps), both rebuilt from synthesis.
+- Top: SIGNOFF OPEN, 29 checks passing and drc open on the M4.W.3 tool row
+  alone: slew at every corner (worst 0.284 ns at SS), setup +19.5 ps at SS,
+  hold +6.2 ps at FF, static drop VDD 1.55% and VSS 1.19%, clock-pin slew
+  51.4 ps, routing with 0 router markers, LVS, equivalence, gate simulation
+  from every start, mutants, and the committed hand-off views equal to the
+  rebuilt ones. The layout repeats run top-l4r4 stage for stage.
+  `signoff run --release` on the top: SIGNOFF FAIL on that one open row
+  (30 checks passing, the lock included), since the release bars allow no
+  open item.
+- Own checks: flat timing across the levels passes (setup +13.1 ps at SS,
+  hold +11.5 ps at SS and +5.9 ps at FF), every bus-plan segment is positive
+  at both corners, utilization, channels, the long leg's 3.64:1 and the
+  SLVT share (2.6%) pass, the scan shift passes through every chain of every
+  level (top: 8 of 8 chains, 44,687 flops), the four-state reset simulation
+  passes, and the abstract reads back and places in the partitioner's notch.
 
-![Routed bank partition (route-8): four RAMs along the north edge, logic in the two pin channels and the strip below](runs/pictures/bishamon_bank_6_final.png)
+The M4.W.3 markers (15,767) lie where each partition's grid lands on the
+supply straps of its RAMs and register files, which have only a LEF
+abstract in the kit. Each partition's own drc draws those abstracts' pins
+and finds no marker in the windows that it checks; the top's drc reads the
+partitions' GDS, in which those cells are empty, so the grid's landing
+patches stand alone there. A trial that drew the abstracts' pins into the
+GDS removed every M4.W.3 marker and showed the abstract's own pin shapes
+breaking two other rules (top sign-off record), so the row stays a tool row
+and the partitions' own drc stands in. That stand-in is partial: it checks
+a sample of windows near the cell rows, and six seeds drew 4 of the bank's
+72 windows at RAM pins and none of the front end's register-file column
+(partition sign-off record, DRC windows). Other open items, all in signoff/pending or below: the
+partitions' register clock skew (51 ps bank, 60 ps front end, against the
+plan's aim of about 30 ps) and the front end's synthesized cell count
+(29,320, against the specification's estimate of about 18,000).
+
+![Routed top level (top-l4r4, repeated by release-1.0): the front end and banks 0 to 2 along the long leg, bank 3 and the output stage above bank 2](runs/pictures/bishamon_6_final.png)
 
 ## RTL freeze
 
@@ -56,10 +69,11 @@ the detailed route on a changed netlist, which route-8 is ("Bank routing").
 ## Targets and measured results
 
 The RTL of these figures is that of the freeze commit 4174bc9 with the bank's reset-gate change (b9446d1). Sign-off
-figures are from the `make signoff` of run top-l4r4 (the bank's route-8 and
-the front end's route-4, both rebuilt from an empty build folder, and the
-top's top-l4r4) where the row names it, and otherwise from the earlier runs
-that the row names. Each row names the
+figures are from the `make signoff` of run release-1.0 at commit 7fb04e6
+(the bank's route-8, the front end's route-4 and the top's top-l4r4, all
+three rebuilt from an empty build folder, stage for stage as recorded)
+where the row names it, and otherwise from the earlier runs that the row
+names. Each row names the
 run or record that made it.
 
 | Target | Specification | Measured | Run |
@@ -71,30 +85,30 @@ run or record that made it.
 | Bank cells (synthesis) | about 24,000 | 24,999 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
 | Front-end cells (synthesis) | about 18,000 | 29,320 | `make synth-bishamon_frontend` |
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
-| Setup at SS, routed and extracted, top (partition views) | no negative slack | +19.5 ps (top-l4r3: +15.6 ps) | sign-off slack, top-l4r4 |
+| Setup at SS, routed and extracted, top (partition views) | no negative slack | +19.5 ps (top-l4r3: +15.6 ps) | sign-off slack, release-1.0 |
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | "Own checks on placed data"; top-l4 |
 | Long leg aspect | about 3.5:1 | 3.64:1 (own check, held to 3.5:1 +- 0.2) | "Top-level placement", top-l4 |
-| Setup at SS, routed and extracted, bank | no negative slack | +14.1 ps (+16.4 ps before the ECO's re-route of three marker nets, no threshold polish) | sign-off slack, route-8 |
-| Setup at SS, routed and extracted, front end | no negative slack | +3.7 ps | sign-off slack, route-4 |
-| Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.0 ps / +6.2 ps | sign-off slack, route-8 / route-4 / top-l4r4 |
+| Setup at SS, routed and extracted, bank | no negative slack | +14.1 ps (+16.4 ps before the ECO's re-route of three marker nets, no threshold polish) | sign-off slack, route-8 in release-1.0 |
+| Setup at SS, routed and extracted, front end | no negative slack | +3.7 ps | sign-off slack, route-4 in release-1.0 |
+| Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.0 ps / +6.2 ps | sign-off slack, release-1.0 |
 | Register clock skew at SS, partitions | about 30 ps aim | 51 ps bank, 60 ps front end (missed) | `6_final` register latency, route-8 / route-3 (route-4 keeps route-3's tree) |
 | Clock-pin slew at TT | at most 60 ps | met in both partitions | sign-off clocks |
-| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top met (worst 0.284 ns at SS; top-l4r3: 3 pins up to 0.381 ns) | sign-off electrical, route-8 / top-l4r4 |
-| IR drop inside the partitions | 1% of the 3% share | front end passes; bank VDD 0.881%, VSS 0.825% | sign-off ir, route-8 |
-| IR drop at the top | 2% of the 3% share | VDD 1.55%, VSS 1.19% | sign-off ir, top-l4r4 |
+| Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top met (worst 0.284 ns at SS; top-l4r3: 3 pins up to 0.381 ns) | sign-off electrical, release-1.0 |
+| IR drop inside the partitions | 1% of the 3% share | front end passes (0.60%); bank VDD 0.881%, VSS 0.825% | sign-off ir, release-1.0 |
+| IR drop at the top | 2% of the 3% share | VDD 1.55%, VSS 1.19% | sign-off ir, release-1.0 |
 | Global route, partitions / top | no overflow | 0 / 0 | "Bank routing", route-8; "Top-level placement", top-l4r2 |
 | Bus crossings past `u_bank0` and `u_bank1` | at most 70% of derated tracks | band 27% / 30%, north channel 59% / 48%, south channel 54% / 24% (global route) | top-l4 crossing report |
 | DRC, LVS (metal trace), both partitions | clean | clean | sign-off drc, lvs, routing |
-| DRC, LVS, routing, top | clean | LVS and routing clean, 0 router markers; M4.W.3 (15,767) on the partitions' RAM supply straps (tool row, tried again) | sign-off, top-l4r4 |
-| Clock-pin slew, top | at most 60 ps | 51.4 ps at TT | sign-off clocks, top-l4r4 |
-| SLVT share | at most 25% of cells | unit 2.6% (bank 3.0%, front end 2.5%, top 1.0%) | own checks, top-l4r4 |
-| Utilization after routing, bank / front end | (starting figure only) | 55.6% / 60.7% | own checks, top-l4r4 |
-| Flat timing at SS / FF, all levels | no negative slack | setup +13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF (pass; top-l4r3's hold at SS -2.2 ps on bank 1's return hop is closed) | own checks, top-l4r4 |
-| Bus-plan table, every station segment | positive slack at both corners | every segment positive at SS and FF (least hold +11.5 ps at SS, +6.4 ps at FF) | own checks, top-l4r4 |
-| Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops (and each partition's 8 chains) | `make scan-shift` in `make signoff`, top-l4r4 |
-| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF FAIL in `make signoff` on the committed hand-off Liberty and recorded cell area of top-l4r3, OPEN on the M4.W.3 tool row; with both renewed from the run, OPEN on the tool row alone (`--only` runs, not one whole run) | clean sign-off record, top-l4r4 |
-| Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built by `make signoff` of top-l4r4: abstract read back and placed (pass); the committed Liberty renewed from the run (rebuilt then passes), the abstract unchanged; integration notes, budgets and bus plan written from top-l4r4 after the run (its notes check failed on the notes of top-l4r3) | `make handoff`, top-l4r4 |
+| DRC, LVS, routing, top | clean | LVS and routing clean, 0 router markers; M4.W.3 (15,767) on the partitions' RAM supply straps (tool row, tried again with the memories' pins drawn into the GDS) | sign-off, release-1.0; top sign-off record |
+| Clock-pin slew, top | at most 60 ps | 51.4 ps at TT | sign-off clocks, release-1.0 |
+| SLVT share | at most 25% of cells | unit 2.6% (bank 3.0%, front end 2.5%, top 1.0%) | own checks, release-1.0 |
+| Utilization after routing, bank / front end | (starting figure only) | 55.6% / 60.7% | own checks, release-1.0 |
+| Flat timing at SS / FF, all levels | no negative slack | setup +13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF (pass; top-l4r3's hold at SS -2.2 ps on bank 1's return hop is closed) | own checks, release-1.0 |
+| Bus-plan table, every station segment | positive slack at both corners | every segment positive at SS and FF (least hold +11.5 ps at SS, +6.4 ps at FF) | own checks, release-1.0 |
+| Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops (and each partition's 8 chains) | `make scan-shift` in `make signoff`, release-1.0 |
+| Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on the M4.W.3 tool row alone, in one whole `make signoff` from a clean checkout; `--release`: FAIL on that row alone | clean sign-off record, release-1.0 |
+| Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built by `make signoff`: abstract read back and placed (pass), committed abstract and Liberty equal to the rebuilt ones (rebuilt passes), integration notes agree with the layout (pass), budgets with no negative port slack; the notes, budgets and bus plan name top-l4r4, whose layout release-1.0 repeats | `make handoff` in `make signoff`, release-1.0 |
 
 ## Layout
 
@@ -132,29 +146,19 @@ clock-pin slew (`make own-checks`), the scan shift through every chain of each
 partition and of the assembled top (`make scan-shift`), the four-state
 reset simulation and the hand-off views. The place and route stages run at 6
 threads for the partitions and the top (`PNR_THREADS`, `TOP_THREADS`);
-`THREADS` sets the other tools and `SIGNOFF_CORES` the sign-off runs. The
-latest whole run (top-l4r2) took 2 h 8 min for the partitions from a clean
-clone and 3 h 23 min more for the top to GDS, its sign-off, the own checks,
-the scan shift, the reset simulation and the hand-off: both partitions byte
-for byte as route-8 and route-3 and SIGNOFF PASS, the top to GDS with the
-verdict and misses given above, the scan shift (8 of 8 chains at every
-level) and the reset simulation passing, flat timing failing as listed
-("Whole sign-off run from a clean checkout"). The run top-l4r3 (`make
--j3 THREADS=4 SIGNOFF_CORES=5 signoff` in a kept build folder, where only
-the front end's new stage and the top were out of date) took 3 h 44 min
-after the top's clock tree and global route (10 min, in a make of their
-own after the first attempt stopped): the partitions' sign-off runs beside
-the top's detailed route (70 min there), the top's ECO (47 min), its
-sign-off (about 70 min at five cores), then the own checks, the scan
-shift, the reset simulation and the hand-off. In run top-l4r4 the partitions
-took 2 h 8 min from a clean clone (synthesis to GDS, side by side at 6
-threads) and the top 3 h 10 min from its tree stage to the end of its
-sign-off, beside a second copy of its own chain (clean sign-off record):
-detailed route 50 min, the ECO's two rounds 39 and 38 min, the sign-off 45
-min at five cores. After its verdicts, `make signoff` builds no layout, so a
-level whose flow stopped fails the later parts instead of being built again
-by them. The front end's input branch stage
-(`5_5_branches`, after the threshold polish) takes 20 min at 6 threads.
+`THREADS` sets the other tools, `SIGNOFF_CORES` the sign-off runs and
+`SIGNOFF_CORES_bishamon` the top's, which runs alone after the partitions'.
+Release 1.0 ran `make -j3 SIGNOFF_CORES=5 SIGNOFF_CORES_bishamon=12
+signoff` on a fresh clone in 4 h 10 min: the partitions side by side to
+their views in 1 h 26 min (bank detailed route 46 min and marker ECO 29 min,
+front end detailed route 35 min and input branch stage 13 min), their
+sign-off runs beside the top's place and route, the top to GDS in 1 h 56 min
+(detailed route 37 min, the ECO's two rounds 34 and 33 min), its sign-off
+in 25 min at 12 cores, and the own checks, scan shift, reset simulation and
+hand-off in 23 min ("Run release-1.0"). Earlier whole runs, and what each
+taught the make, are in the same record. After its verdicts, `make
+signoff` builds no layout, so a level whose flow stopped fails the later
+parts instead of being built again by them.
 `make handoff` writes the hand-off views into `build/handoff/` from the
 final databases of every level: the GDS that the top's sign-off reads, the
 L-shaped LEF abstract with VDD and VSS pins at the bumps, Liberty at SS, TT
