@@ -147,7 +147,8 @@ Clear
 Watermark
    The watermark of every bank becomes the given value. It takes effect for
    every insert after the watermark operation in arrival order. The watermark
-   is 0 after reset, so that no slot is reclaimed until one is set.
+   is 0 after reset, so that no slot is reclaimed until one is set. Any
+   value is allowed. ``FFFFFFFF`` makes every ended version reclaimable.
 
 Where operations meet
 ---------------------
@@ -183,7 +184,9 @@ Backpressure
 
 ``in_ready[k]`` falls when the unit cannot take another operation on lane k:
 when a bank queue in the front end could overflow, or when lane k has 64
-probes whose results have not yet left on ``res_*``. An operation is never
+probes whose reorder entries are in use. An entry is freed four edges after
+its result is taken on ``res_*``, so a lane held at 64 can accept again at the
+fifth edge after a take. An operation is never
 lost or reordered by backpressure. While ``res_ready[k]`` is 0, results of
 lane k wait in the unit. Because a probe takes its lane's reorder entry when it
 is accepted, its result always has a place to go, so holding ``res_ready[k]``
@@ -200,8 +203,10 @@ Latency
 -------
 
 A probe accepted at edge e, with no other traffic, has its result in the
-``res_data`` register at edge e + 19, for every bank. The limit of the
-specification is 20 cycles.
+``res_data`` register at edge e + 19, for every bank. This also holds under
+load while ``res_ready`` of the lane is 1, no bank is given two operations in
+one cycle and no operation waits at issue. The limit of the specification is
+20 cycles.
 
 Reset
 -----
@@ -210,12 +215,13 @@ Reset
 four registers to every unit, so that every register of the design is reset
 at the same edge, four edges after ``rst_n`` is first sampled low.
 
-``rst_n`` must be held low for at least five consecutive edges. A reset then
-has this effect:
+``rst_n`` must be held low for at least five consecutive edges. ``rst_n`` may
+fall again after any number of high edges. A reset then has this effect:
 
 * ``in_ready`` is 0 in every cycle with ``rst_n`` low, and stays 0 until the
-  internal reset has ended. It rises within eight cycles after ``rst_n``
-  returns high.
+  internal reset has ended. It rises at the fourth edge after the first edge
+  that samples ``rst_n`` high, so an operation can be accepted from the
+  fifth.
 * Every operation accepted before ``rst_n`` fell is abandoned. Its result may
   still appear on ``res_*`` during the first four cycles after ``rst_n`` is
   first sampled low, and never later. Nothing else appears on ``res_*`` until
@@ -233,4 +239,5 @@ In scan shift mode (``scan_en`` = 1, ``clk`` at 100 MHz) the eight chains
 shift from ``scan_in[c]`` to ``scan_out[c]``. Each chain passes through the
 top's own registers, the front end and the four banks. Chain lengths are
 given in the integration notes. ``scan_out`` is 0 in the RTL, before the
-chains are stitched.
+chains are stitched. A shift leaves the shifted data in every register, so
+functional operation after a shift starts with a reset.

@@ -95,6 +95,8 @@ Bits       Field           Meaning
                            other operations)
 =========  ==============  ===================================================
 
+Fields that an operation does not use are ignored.
+
 Return word (50 bits): lane ``1:0``, sequence ``7:2``, tag ``23:8``, row
 pointer ``47:24``, flag ``49:48``. Output word (42 bits): tag ``15:0``, row
 pointer ``39:16``, flag ``41:40``, which are the low bits of the result word.
@@ -196,7 +198,8 @@ waits one cycle. An insert issues only while the stored forwarding entries
 plus the inserts between issue and the buffer are fewer than
 ``FORWARD_DEPTH``. Probes, clears and watermarks never wait for the buffer.
 The queue issues in order, so an insert that waits at its head leaves the
-RAMs idle and the oldest entry retires in that cycle.
+RAMs idle and the oldest entry retires in that cycle. A bank returns its
+results in request order.
 
 A clear waits only for an insert issued in the cycle before it. At its issue
 edge it frees every slot of the bank, clears the overflow bits and drops
@@ -251,8 +254,8 @@ arrive at the edge after ``in_ready`` falls. Spread traffic needs 2 + 4 + 4 =
 falls from 3.24 to about 2.95, so we keep 16 at a cost of about 3,000 cells.
 
 A lane's reorder entry is held from the probe's acceptance until its output
-credit returns, so ``in_ready[k]`` falls at exactly 64 results of lane k not
-yet taken at the result port.
+credit returns, so ``in_ready[k]`` falls at 64 results of lane k that are not
+yet taken at the result port or were taken at one of the last four edges.
 
 Each return queue has a head register, a second register and a backlog of
 ten. The return switch writes at most one result per lane and takes at most

@@ -27,10 +27,12 @@ module ready_control
   logic [LANES:0]               room_for;
   logic                         bank_room;
 
-  // A probe is counted from its acceptance until its result has left the
-  // output queue in the top, which the output credit reports. Results in the
-  // output path thus hold their reorder entries, and a lane stops with 64
-  // probes whose results have not left on res_*.
+  // A probe is counted from its acceptance until its output credit comes
+  // back through the two credit stations and out_credit_q, four edges after
+  // its result is taken on res_*. Results in the output path thus hold their
+  // reorder entries, and a lane stops at 64 probes whose reorder entries are
+  // in use: results not yet taken at the result port or taken at one of the
+  // last four edges.
   logic [LANES-1:0]             out_credit_q;
   logic [OUTSTANDING_WIDTH-1:0] outstanding [LANES];
   logic [OUTSTANDING_WIDTH-1:0] outstanding_base [LANES];
