@@ -38,9 +38,13 @@ FLAT_ENV := BUILD=$(BUILD) FLAT_SOURCE=$(OWN_SOURCE) FLAT_OUT=$(OWN_OUT)/flat_ti
   FLAT_SIGNOFF_DIR=$(OWN_SIGNOFF_DIR) FLAT_PLACED_DIR=$(OWN_DIR)/placed FLAT_TOP_DIR=$(OWN_TOP_DIR) \
   FLAT_BANK_DIR=$(OWN_BANK_DIR) FLAT_FRONTEND_DIR=$(OWN_FRONTEND_DIR) FLAT_VIEWS_DIR=$(OWN_VIEWS_DIR) \
   FLAT_SEGMENTS=$(OWN_OUT)/bus_segments.tsv
-FLAT_SESSION = @echo "flat timing: $(1) view at $(2)"; $(FLAT_ENV) FLAT_VIEW=$(1) FLAT_CORNER=$(2) sta -no_splash -no_init -threads $(OWN_THREADS) \
-  -exit scripts/flat_timing.tcl > $(OWN_OUT)/logs/flat_timing_$(1)_$(2).log 2>&1 \
-  || { tail -n 5 $(OWN_OUT)/logs/flat_timing_$(1)_$(2).log; exit 1; }
+# FLAT_SESSION VIEW CORNER [MODE]: one corner of one view in one mode (func
+# when none is given). Only the functional sessions time the bus segments.
+FLAT_SESSION = @echo "flat timing: $(1) view at $(2)$(if $(3), in $(3))"; $(FLAT_ENV) \
+  FLAT_VIEW=$(1) FLAT_CORNER=$(2) FLAT_MODE=$(or $(3),func) $(if $(3),FLAT_SEGMENTS=none) \
+  sta -no_splash -no_init -threads $(OWN_THREADS) \
+  -exit scripts/flat_timing.tcl > $(OWN_OUT)/logs/flat_timing_$(1)_$(if $(3),$(3)_)$(2).log 2>&1 \
+  || { tail -n 5 $(OWN_OUT)/logs/flat_timing_$(1)_$(if $(3),$(3)_)$(2).log; exit 1; }
 
 OWN_SESSION = @echo "$(2): $(3)"; $(1) THREADS=$(OWN_THREADS) openroad -no_init -no_splash -exit scripts/$(2).tcl > $(3) 2>&1 \
   || { tail -n 5 $(3); exit 1; }
@@ -49,7 +53,8 @@ OWN_ESTIMATE = $(call OWN_SESSION,LEVEL=$(1) DATABASE=$(OWN_DATABASE_$(1)) OUT_D
 OWN_FIGURES = $(call OWN_SESSION,LEVEL=$(1) DATABASE=$(OWN_DATABASE_$(1)) OWN_FIGURES=$(OWN_OUT)/figures_$(1).tsv,own_checks,\
   $(OWN_OUT)/logs/figures_$(1).log)
 
-.PHONY: flat-timing bus-plan own-checks own-checks-test own-flat-sessions own-level-figures own-placed-views
+.PHONY: flat-timing bus-plan own-checks own-checks-test own-flat-sessions own-flat-shift-sessions \
+  own-level-figures own-placed-views
 
 # PLACED NETLISTS AND ESTIMATED PARASITICS
 # No target here names another flow's database as a prerequisite, so that
@@ -73,7 +78,14 @@ own-flat-sessions: $(OWN_INPUTS)
 	$(call FLAT_SESSION,block,SS)
 	$(call FLAT_SESSION,block,FF)
 
-flat-timing: own-flat-sessions
+# The scan chains cross every level, so shift is timed flat too, at both
+# corners. The bus plan needs only the functional sessions.
+own-flat-shift-sessions: $(OWN_INPUTS)
+	@mkdir -p $(OWN_OUT)/logs
+	$(call FLAT_SESSION,flat,SS,shift)
+	$(call FLAT_SESSION,flat,FF,shift)
+
+flat-timing: own-flat-sessions own-flat-shift-sessions
 	python3 scripts/flat_timing.py $(OWN_OUT)/flat_timing \
 	  $(if $(filter signoff,$(OWN_SOURCE)),--signoff-report $(OWN_SIGNOFF_DIR)/bishamon/report.json)
 
@@ -97,7 +109,7 @@ own-level-figures:
 
 # ALL
 # Each part gives its verdict before the target fails.
-own-checks: own-flat-sessions own-level-figures
+own-checks: own-flat-sessions own-flat-shift-sessions own-level-figures
 	@status=0; \
 	python3 scripts/flat_timing.py $(OWN_OUT)/flat_timing \
 	  $(if $(filter signoff,$(OWN_SOURCE)),--signoff-report $(OWN_SIGNOFF_DIR)/bishamon/report.json) \

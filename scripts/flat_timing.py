@@ -4,7 +4,7 @@ import json
 import sys
 from pathlib import Path
 
-KEYS = ("source", "view", "corner", "clocks", "cells", "ram_derates", "mean_arrival_ps",
+KEYS = ("source", "view", "corner", "mode", "clocks", "cells", "ram_derates", "mean_arrival_ps",
         "unannotated_drivers", "partially_unannotated_drivers", "missing_parasitics",
         "setup_wns_ps", "setup_tns_ps", "setup_violations",
         "hold_wns_ps", "hold_tns_ps", "hold_violations", "top_setup_ps", "top_hold_ps")
@@ -14,6 +14,21 @@ SOURCES = {
     "flow": "the flow's final netlists and extracted parasitics",
     "placed": "placed netlists with placement-estimated parasitics",
 }
+
+
+# The sessions read: both views in the functional mode, the flat design in
+# scan shift. Each is the folder that scripts/flat_timing.tcl writes.
+SESSIONS = (("flat", "func", "SS"), ("flat", "func", "FF"), ("block", "func", "SS"), ("block", "func", "FF"),
+            ("flat", "shift", "SS"), ("flat", "shift", "FF"))
+# The verdict: setup and hold of the flat design at both corners in both
+# modes. A negative worst slack of any of the eight is a miss.
+JUDGED = tuple((mode, corner, kind) for mode in ("func", "shift") for corner in ("SS", "FF")
+               for kind in ("setup", "hold"))
+MODE_NAMES = {"func": "functional", "shift": "shift"}
+
+
+def folder_name(view, mode, corner):
+    return f"{view}_{'' if mode == 'func' else mode + '_'}{corner}"
 
 
 class Unusable(Exception):
@@ -88,9 +103,8 @@ def main():
 
     try:
         runs = {}
-        for view in ("flat", "block"):
-            for corner in ("SS", "FF"):
-                runs[view, corner] = read_summary(arguments.out / f"{view}_{corner}")
+        for view, mode, corner in SESSIONS:
+            runs[view, mode, corner] = read_summary(arguments.out / folder_name(view, mode, corner))
         sources = {run["source"] for run in runs.values()}
         if len(sources) != 1:
             raise Unusable(f"the sessions read different inputs ({', '.join(sorted(sources))})")
@@ -98,67 +112,79 @@ def main():
         if source not in SOURCES:
             raise Unusable(f"unknown source {source}")
         signoff = signoff_figures(arguments.signoff_report) if arguments.signoff_report else None
-        setup_paths = read_worst(arguments.out / "flat_SS", "setup", 10)
-        hold_paths = read_worst(arguments.out / "flat_FF", "hold", 10)
+        worst = {}
+        for mode, corner, kind in JUDGED:
+            count = 10 if (mode, corner, kind) in (("func", "SS", "setup"), ("func", "FF", "hold")) else 5
+            worst[mode, corner, kind] = read_worst(arguments.out / folder_name("flat", mode, corner), kind, count)
     except (Unusable, OSError, ValueError) as error:
         print(f"flat_timing: ERROR {error}")
         return 1
 
     # INPUT CHECKS
     faults = []
-    for (view, corner), run in runs.items():
+    for (view, mode, corner), run in runs.items():
+        name = folder_name(view, mode, corner)
         if run["missing_parasitics"] or run["partially_unannotated_drivers"]:
-            faults.append(f"{view} {corner}: {run['missing_parasitics']:.0f} drivers without parasitics, "
+            faults.append(f"{name}: {run['missing_parasitics']:.0f} drivers without parasitics, "
                           f"{run['partially_unannotated_drivers']:.0f} partly annotated")
-        if run["corner"] != corner or run["view"] != view:
-            faults.append(f"{view}_{corner} holds the {run['view']} session at {run['corner']}")
-    if runs["flat", "SS"]["cells"] != runs["flat", "FF"]["cells"]:
+        if (run["view"], run["mode"], run["corner"]) != (view, mode, corner):
+            faults.append(f"{name} holds the {run['view']} session in {run['mode']} at {run['corner']}")
+        if view == "flat" and run["ram_derates"] != 8:
+            faults.append(f"{name}: {run['ram_derates']:.0f} RAM derates, expected 8")
+    if len({run["cells"] for (view, _, _), run in runs.items() if view == "flat"}) != 1:
         faults.append("the flat sessions read different netlists")
-    for corner in ("SS", "FF"):
-        if runs["flat", corner]["ram_derates"] != 8:
-            faults.append(f"flat {corner}: {runs['flat', corner]['ram_derates']:.0f} RAM derates, expected 8")
 
     # VERDICT
-    flat_ss = runs["flat", "SS"]
-    flat_ff = runs["flat", "FF"]
     misses = []
-    if flat_ss["setup_wns_ps"] < 0:
-        misses.append(f"setup at SS {flat_ss['setup_wns_ps']:+.1f} ps")
-    if flat_ff["hold_wns_ps"] < 0:
-        misses.append(f"hold at FF {flat_ff['hold_wns_ps']:+.1f} ps")
+    for mode, corner, kind in JUDGED:
+        value = runs["flat", mode, corner][f"{kind}_wns_ps"]
+        if value < 0:
+            prefix = "" if mode == "func" else "shift "
+            misses.append(f"{prefix}{kind} at {corner} {value:+.1f} ps")
 
-    def figure(key, corner, view):
-        value = runs[view, corner][key]
+    def figure(key, mode, corner, view):
+        value = runs[view, mode, corner][key]
         return f"{value:.0f}" if key.endswith("violations") else f"{value:+.1f}"
 
-    rows = []
-    for label, key, corner in (
-            ("Setup WNS at SS (ps)", "setup_wns_ps", "SS"),
-            ("Setup TNS at SS (ps)", "setup_tns_ps", "SS"),
-            ("Setup endpoints failing at SS", "setup_violations", "SS"),
-            ("Hold WNS at FF (ps)", "hold_wns_ps", "FF"),
-            ("Hold TNS at FF (ps)", "hold_tns_ps", "FF"),
-            ("Hold endpoints failing at FF", "hold_violations", "FF"),
-            ("Worst setup at the top's own endpoints, SS (ps)", "top_setup_ps", "SS"),
-            ("Worst hold at the top's own endpoints, FF (ps)", "top_hold_ps", "FF"),
-            ("Setup WNS at FF (ps)", "setup_wns_ps", "FF"),
-            ("Hold WNS at SS (ps)", "hold_wns_ps", "SS")):
-        rows.append((label, figure(key, corner, "flat"), figure(key, corner, "block")))
-    header = ("Figure", "Flat", "Top with partition views")
+    def signoff_cell(label):
+        if label == "Setup WNS at SS (ps)":
+            return "%+.1f" % signoff["setup_slack_func_SS_ns"]
+        if label == "Hold WNS at FF (ps)":
+            return "%+.1f" % signoff["hold_slack_func_FF_ns"]
+        return ""
+
+    figure_rows = []
+    for corner in ("SS", "FF"):
+        for kind in ("setup", "hold"):
+            title = kind.capitalize()
+            figure_rows += [(f"{title} WNS at {corner} (ps)", f"{kind}_wns_ps", corner),
+                            (f"{title} TNS at {corner} (ps)", f"{kind}_tns_ps", corner),
+                            (f"{title} endpoints failing at {corner}", f"{kind}_violations", corner)]
+    top_rows = [("Worst setup at the top's own endpoints, SS (ps)", "top_setup_ps", "SS"),
+                ("Worst hold at the top's own endpoints, FF (ps)", "top_hold_ps", "FF")]
+
+    rows = [(label, figure(key, "func", corner, "flat"), figure(key, "func", corner, "block"))
+            for label, key, corner in figure_rows + top_rows]
+    header = ("Functional mode", "Flat", "Top with partition views")
     if signoff:
         header += ("Sign-off run of the top",)
-        rows = [row + (("%+.1f" % signoff["setup_slack_func_SS_ns"]) if row[0].startswith("Setup WNS at SS")
-                       else ("%+.1f" % signoff["hold_slack_func_FF_ns"]) if row[0].startswith("Hold WNS at FF")
-                       else "",) for row in rows]
+        rows = [row + (signoff_cell(row[0]),) for row in rows]
+    shift_rows = [(label, figure(key, "shift", corner, "flat")) for label, key, corner in figure_rows]
 
+    flat_ss = runs["flat", "func", "SS"]
+    flat_ff = runs["flat", "func", "FF"]
     lines = [f"Flat timing from {SOURCES[source]}, clocks {flat_ss['clocks']}", ""]
     lines += [f"Flat: {flat_ss['cells']:.0f} cells, every partition instance with its own parasitics. "
-              f"Mean clock arrival {flat_ss['mean_arrival_ps']:+.1f} ps at SS, {flat_ff['mean_arrival_ps']:+.1f} ps at FF.", ""]
+              f"Mean clock arrival {flat_ss['mean_arrival_ps']:+.1f} ps at SS, {flat_ff['mean_arrival_ps']:+.1f} ps at FF.",
+              "Judged: the worst setup and hold slack of the flat design at SS and at FF, in the functional mode "
+              "and in scan shift (eight figures). The top with partition views is printed beside, not judged.", ""]
     lines += table(header, rows)
-    for title, paths in (("Worst setup paths at SS", setup_paths), ("Worst hold paths at FF", hold_paths)):
-        lines += ["", title, ""]
+    lines += [""]
+    lines += table(("Scan shift", "Flat"), shift_rows)
+    for mode, corner, kind in JUDGED:
+        lines += ["", f"Worst {kind} paths at {corner}, {MODE_NAMES[mode]} mode", ""]
         lines += table(("Slack (ps)", "Startpoint", "Endpoint"),
-                       [(f"{slack:+.1f}", start, end) for slack, start, end in paths])
+                       [(f"{slack:+.1f}", start, end) for slack, start, end in worst[mode, corner, kind]])
     lines.append("")
     for fault in faults:
         lines.append(f"ERROR {fault}")

@@ -35,36 +35,63 @@ expect_failure flat_wrong_corner "FLAT_CORNER is WC" \
   sta -no_splash -no_init -threads 1 -exit scripts/flat_timing.tcl
 
 # FLAT TIMING SUMMARY
+# summary FOLDER VIEW CORNER SETUP PARTIAL [HOLD] [MODE] writes one session's
+# folder as scripts/flat_timing.tcl does.
 summary() {
-  local folder=$1 view=$2 corner=$3 setup=$4 partial=$5
-  mkdir -p "$folder/${view}_$corner"
+  local folder=$1 view=$2 corner=$3 setup=$4 partial=$5 hold=${6:-5.0} mode=${7:-func}
+  local name=${view}_$([ "$mode" = func ] || echo "${mode}_")$corner
+  mkdir -p "$folder/$name"
   printf '%s\t%s\n' source placed view "$view" corner "$corner" clocks ideal cells 1000 \
     ram_derates "$([ "$view" = flat ] && echo 8 || echo 0)" mean_arrival_ps 0.0 unannotated_drivers 3 \
     partially_unannotated_drivers "$partial" missing_parasitics 0 setup_wns_ps "$setup" setup_tns_ps 0.0 \
-    setup_violations 0 hold_wns_ps 5.0 hold_tns_ps 0.0 hold_violations 0 top_setup_ps 20.0 top_hold_ps 5.0 \
-    bus_segments 1 mode func clock_pins 0 clock_slew_max_ps 0.0 > "$folder/${view}_$corner/summary.tsv"
-  printf 'setup\t%s\ta/QN\tb/D\nhold\t5.0\tc/QN\td/D\n' "$setup" > "$folder/${view}_$corner/worst.tsv"
-  printf 'bus\tchannel\tsegment\tsetup_ps\thold_ps\nrequest\tbank 0\t1\t%s\t5.0\n' "$setup" \
-    > "$folder/${view}_$corner/segments.tsv"
+    setup_violations 0 hold_wns_ps "$hold" hold_tns_ps 0.0 hold_violations 0 top_setup_ps 20.0 top_hold_ps 5.0 \
+    bus_segments 1 mode "$mode" clock_pins 0 clock_slew_max_ps 0.0 > "$folder/$name/summary.tsv"
+  printf 'setup\t%s\ta/QN\tb/D\nhold\t%s\tc/QN\td/D\n' "$setup" "$hold" > "$folder/$name/worst.tsv"
+  printf 'bus\tchannel\tsegment\tsetup_ps\thold_ps\nrequest\tbank 0\t1\t%s\t%s\n' "$setup" "$hold" \
+    > "$folder/$name/segments.tsv"
 }
+# Every case holds the six sessions that the check reads; one figure of the
+# flat design is made negative in each failing case.
 timing=$out/timing
-for view in flat block; do
-  for corner in SS FF; do
+rm -rf "$timing"
+for corner in SS FF; do
+  for view in flat block; do
     summary "$timing/good" $view $corner 12.0 0
-    summary "$timing/late" $view $corner "$([ $corner = SS ] && echo -3.5 || echo 12.0)" 0
+    summary "$timing/late" $view $corner "$([ $view$corner = flatSS ] && echo -3.5 || echo 12.0)" 0
+    summary "$timing/hold_ss" $view $corner 12.0 0 "$([ $view$corner = flatSS ] && echo -2.2 || echo 5.0)"
+    summary "$timing/setup_ff" $view $corner "$([ $view$corner = flatFF ] && echo -1.5 || echo 12.0)" 0
+    summary "$timing/shift_hold" $view $corner 12.0 0
+    summary "$timing/shift_setup" $view $corner 12.0 0
+    summary "$timing/no_shift" $view $corner 12.0 0
     summary "$timing/partial" $view $corner 12.0 "$([ $view = flat ] && echo 17 || echo 0)"
     summary "$timing/unparsed" $view $corner 12.0 0
   done
+  for case in good late hold_ss setup_ff partial unparsed; do
+    summary "$timing/$case" flat $corner 12.0 0 5.0 shift
+  done
+  summary "$timing/shift_hold" flat $corner 12.0 0 "$([ $corner = FF ] && echo -10.8 || echo 5.0)" shift
+  summary "$timing/shift_setup" flat $corner "$([ $corner = SS ] && echo -0.4 || echo 12.0)" 0 5.0 shift
 done
 echo "setup_wns_ps -" >> "$timing/unparsed/flat_FF/summary.tsv"
 sed -i '/^hold_wns_ps/d' "$timing/unparsed/block_SS/summary.tsv"
 expect_success flat_summary_good python3 scripts/flat_timing.py "$timing/good"
 expect_failure flat_summary_setup "FLAT TIMING FAIL: setup at SS -3.5 ps" python3 scripts/flat_timing.py "$timing/late"
+expect_failure flat_summary_hold_ss "FLAT TIMING FAIL: hold at SS -2.2 ps" python3 scripts/flat_timing.py "$timing/hold_ss"
+expect_failure flat_summary_setup_ff "FLAT TIMING FAIL: setup at FF -1.5 ps" python3 scripts/flat_timing.py "$timing/setup_ff"
+expect_failure flat_summary_shift_hold "FLAT TIMING FAIL: shift hold at FF -10.8 ps" \
+  python3 scripts/flat_timing.py "$timing/shift_hold"
+expect_failure flat_summary_shift_setup "FLAT TIMING FAIL: shift setup at SS -0.4 ps" \
+  python3 scripts/flat_timing.py "$timing/shift_setup"
+expect_failure flat_summary_no_shift "no $timing/no_shift/flat_shift_SS/summary.tsv" \
+  python3 scripts/flat_timing.py "$timing/no_shift"
 expect_failure flat_summary_partial "17 partly annotated" python3 scripts/flat_timing.py "$timing/partial"
 expect_failure flat_summary_unparsed "unparsed line 'setup_wns_ps -'" python3 scripts/flat_timing.py "$timing/unparsed"
 sed -i '$d' "$timing/unparsed/flat_FF/summary.tsv"
 expect_failure flat_summary_missing_key "block_SS/summary.tsv lacks hold_wns_ps" \
   python3 scripts/flat_timing.py "$timing/unparsed"
+sed -i 's/^mode\tshift$/mode\tfunc/' "$timing/good/flat_shift_FF/summary.tsv"
+expect_failure flat_summary_wrong_mode "flat_shift_FF holds the flat session in func at FF" \
+  python3 scripts/flat_timing.py "$timing/good"
 
 # BUS PLAN
 segments() {
