@@ -19,11 +19,11 @@ sign-off record, "Run release-1.0"):
 
 - Bank and front end: SIGNOFF PASS, and SIGNOFF PASS under `signoff run
   --release` (29 checks, the lock included). The bank is route-8 (setup
-  +14.1 ps at SS, hold +5.9 ps at FF), the front end route-4 (+3.7 ps,
-  +6.0 ps), both rebuilt from synthesis.
+  +14.1 ps at SS, hold +5.9 ps at FF, estimates), the front end route-4
+  (+3.7 ps, +6.0 ps, estimates), both rebuilt from synthesis.
 - Top: SIGNOFF OPEN, 29 checks passing and drc open on the M4.W.3 tool row
-  alone: slew at every corner (worst 0.284 ns at SS), setup +19.5 ps at SS,
-  hold +6.2 ps at FF, static drop VDD 1.55% and VSS 1.19%, clock-pin slew
+  alone: slew at every corner (worst 0.284 ns at SS), setup +19.5 ps at SS
+  and hold +6.2 ps at FF (estimates), static drop VDD 1.55% and VSS 1.19%, clock-pin slew
   51.4 ps, routing with 0 router markers, LVS, equivalence, gate simulation
   from every start, mutants, and the committed hand-off views equal to the
   rebuilt ones. The layout repeats run top-l4r4 stage for stage.
@@ -36,6 +36,11 @@ sign-off record, "Run release-1.0"):
   SLVT share (2.6%) pass, the scan shift passes through every chain of every
   level (top: 8 of 8 chains, 44,687 flops), the four-state reset simulation
   passes, and the abstract reads back and places in the partitioner's notch.
+
+Every setup and hold figure here and in the table below, flat timing and the
+bus-plan table included, is an estimate: the kit's RAMs and register files
+have a typical view only, which every corner reads at SS and FF with a 10%
+derate.
 
 The M4.W.3 markers (15,767) lie where each partition's grid lands on the
 supply straps of its RAMs and register files, which have only a LEF
@@ -85,13 +90,13 @@ run or record that made it.
 | Bank cells (synthesis) | about 24,000 | 24,999 (`FORWARD_DEPTH` 6) | `make synth-bishamon_bank` |
 | Front-end cells (synthesis) | about 18,000 | 29,320 | `make synth-bishamon_frontend` |
 | Top cells (synthesis) | about 9,000 | 9,912 | `make synth-bishamon` |
-| Setup at SS, routed and extracted, top (partition views) | no negative slack | +19.5 ps (top-l4r3: +15.6 ps) | sign-off slack, release-1.0 |
+| Setup at SS, routed and extracted, top (partition views) | no negative slack | +19.5 ps, estimate (top-l4r3: +15.6 ps) | sign-off slack, release-1.0 |
 | Starting utilization, bank / front end | 52% / 55% | 50.7% / 55.0% at global placement | `make check-targets-LEVEL` |
 | Channels between partitions | at most 12 um | 10.8 to 11.7 um | "Own checks on placed data"; top-l4 |
 | Long leg aspect | about 3.5:1 | 3.64:1 (own check, held to 3.5:1 +- 0.2) | "Top-level placement", top-l4 |
-| Setup at SS, routed and extracted, bank | no negative slack | +14.1 ps (+16.4 ps before the ECO's re-route of three marker nets, no threshold polish) | sign-off slack, route-8 in release-1.0 |
-| Setup at SS, routed and extracted, front end | no negative slack | +3.7 ps | sign-off slack, route-4 in release-1.0 |
-| Hold, routed, bank / front end / top | no negative slack | +5.9 ps / +6.0 ps / +6.2 ps | sign-off slack, release-1.0 |
+| Setup at SS, routed and extracted, bank | no negative slack | +14.1 ps, estimate (+16.4 ps before the ECO's re-route of three marker nets, no threshold polish) | sign-off slack, route-8 in release-1.0 |
+| Setup at SS, routed and extracted, front end | no negative slack | +3.7 ps, estimate | sign-off slack, route-4 in release-1.0 |
+| Hold at FF, routed, bank / front end / top | no negative slack | +5.9 ps / +6.0 ps / +6.2 ps, estimates | sign-off slack, release-1.0 |
 | Register clock skew at SS, partitions | about 30 ps aim | 51 ps bank, 60 ps front end (missed) | `6_final` register latency, route-8 / route-3 (route-4 keeps route-3's tree) |
 | Clock-pin slew at TT | at most 60 ps | met in both partitions | sign-off clocks |
 | Slew, bank / top | at most 0.32 ns | bank met (worst 0.255 ns) / top met (worst 0.284 ns at SS; top-l4r3: 3 pins up to 0.381 ns) | sign-off electrical, release-1.0 |
@@ -105,7 +110,7 @@ run or record that made it.
 | SLVT share | at most 25% of cells | unit 2.6% (bank 3.0%, front end 2.5%, top 1.0%) | own checks, release-1.0 |
 | Utilization after routing, bank / front end | (starting figure only) | 55.6% / 60.7% | own checks, release-1.0 |
 | Flat timing at SS / FF, all levels | no negative slack | setup +13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF (pass; top-l4r3's hold at SS -2.2 ps on bank 1's return hop is closed) | own checks, release-1.0 |
-| Bus-plan table, every station segment | positive slack at both corners | every segment positive at SS and FF (least hold +11.5 ps at SS, +6.4 ps at FF) | own checks, release-1.0 |
+| Bus-plan table, every station segment | positive slack at both corners | every segment positive at SS and FF (least hold +11.5 ps at SS, +6.4 ps at FF; estimates) | own checks, release-1.0 |
 | Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops (and each partition's 8 chains) | `make scan-shift` in `make signoff`, release-1.0 |
 | Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on the M4.W.3 tool row alone, in one whole `make signoff` from a clean checkout; `--release`: FAIL on that row alone | clean sign-off record, release-1.0 |
 | Hand-over: GDS, abstract, pin orders, budgets, bus plan | pass from a clean build | built by `make signoff`: abstract read back and placed (pass), committed abstract and Liberty equal to the rebuilt ones (rebuilt passes), integration notes agree with the layout (pass), budgets with no negative port slack; the notes, budgets and bus plan name top-l4r4, whose layout release-1.0 repeats | `make handoff` in `make signoff`, release-1.0 |
