@@ -497,3 +497,86 @@ check, and fails only on drc: the release bars allow no open item, and the
 M4.W.3 tool row (15,767 markers, the same as in the make's run) is open.
 The top is therefore not released as signed off; release 1.0 goes on from
 this run's layouts with that row open, as the README says.
+
+Run release-1.0b: release 1.0 rebuilt on a new machine
+------------------------------------------------------
+
+The machine that held release-1.0's build folder was replaced, and with it
+every report of that run. To judge its flat timing with the verdict that
+now covers all eight figures, the same make was run again: ``make -j3
+SIGNOFF_CORES=5 SIGNOFF_CORES_bishamon=12 signoff`` on a fresh clone of
+commit 5571a16 with an empty build folder, started 2026-12-28 15:24 UTC.
+Between 7fb04e6 and 5571a16 only records, the README and a trial script
+that the flow does not run changed, so the flow, RTL and constraints are
+release 1.0's. This machine ran every stage about 1.5 times slower (bank
+detailed route 72 min against 45.7, the top's 52.8 min against 36.7).
+
+The layouts repeat release-1.0: the top's stage logs give the same timing
+lines (-12.9 ps at global route with 0 overflow, +12.6 ps setup at SS and
++6.2 ps hold at FF in the flow's final report), and the sign-off runs give
+the same verdicts and figures:
+
+::
+
+   bishamon_bank        SIGNOFF PASS   28 passed (setup +14.1 ps SS, hold +5.9 ps FF, VDD 0.881 %, VSS 0.825 %)
+   bishamon_frontend    SIGNOFF PASS   28 passed (setup +3.7 ps SS, hold +6.0 ps FF, VDD 0.601 %, VSS 0.550 %)
+   bishamon             SIGNOFF OPEN   29 passed; open: drc (M4.W.3, 15767, the tool row, signoff 1.6d)
+                                       setup +19.5 ps SS, hold +6.2 ps FF, VDD 1.5451 %, VSS 1.1889 %,
+                                       236.9 mW at TT, clock-pin slew 51.4 ps
+
+The M4.W.3 tool row was thus run again at signoff 1.6d, with the same
+15,767 markers.
+
+Flat timing with all eight figures judged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make's own checks ran the four functional sessions on the sign-off
+runs' layouts. The two scan-shift sessions (``make own-flat-shift-sessions
+OWN_SOURCE=signoff`` into a folder of their own, 3.1 min each at two
+threads) were run after the top's verdict on the same layouts, the four
+functional sessions copied beside them, and ``scripts/flat_timing.py`` of
+commit 3eb2734 judged the six (report excerpt):
+
+::
+
+   Functional mode                                  Flat    Top with partition views  Sign-off run of the top
+   Setup WNS at SS (ps)                             +13.1   +19.5                     +19.5
+   Hold WNS at SS (ps)                              +11.5   +25.4
+   Setup WNS at FF (ps)                             +100.1  +100.1
+   Hold WNS at FF (ps)                              +5.9    +6.2                      +6.2
+   Worst setup at the top's own endpoints, SS (ps)  +22.6   +19.5
+   Worst hold at the top's own endpoints, FF (ps)   +8.4    +10.9
+
+   Scan shift (flat)
+   Setup WNS at SS (ps)           +9076.1
+   Hold WNS at SS (ps)            +11.5
+   Setup WNS at FF (ps)           +9163.1
+   Hold WNS at FF (ps)            +7.0
+
+   FLAT TIMING PASS
+
+Every failing-endpoint count is 0. The worst shift hold at FF (+7.0 ps) is
+the return credit from bank 3's second credit station into the bank's
+result queue; at SS it is the front end's request register into station 0
+(+11.5 ps). No figure is negative, so no ECO was needed.
+
+Scan shift of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/scan_shift/run.sh`` on the flow's final databases of the three
+levels, run beside the make once the top's GDS was written (the make's own
+scan shift of the same databases follows its verdicts):
+
+::
+
+   chain 0: 5583 flops, 5 partitions, inverted, scan_out 295/295 bits, flops 178656/178656 samples: PASS
+   chain 1: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 2: 5588 flops, 5 partitions, true, scan_out 290/290 bits, flops 178816/178816 samples: PASS
+   chain 3: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 4: 5584 flops, 5 partitions, true, scan_out 294/294 bits, flops 178688/178688 samples: PASS
+   chain 5: 5588 flops, 5 partitions, true, scan_out 290/290 bits, flops 178816/178816 samples: PASS
+   chain 6: 5585 flops, 5 partitions, inverted, scan_out 293/293 bits, flops 178720/178720 samples: PASS
+   chain 7: 5589 flops, 5 partitions, inverted, scan_out 289/289 bits, flops 178848/178848 samples: PASS
+   SCAN_SHIFT PASS bishamon: 8 of 8 chains, 44687 flops, 5877 cycles at 10 ns
+
+This is the chain table of the integration notes.

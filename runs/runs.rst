@@ -468,3 +468,13 @@ is at FF with 8 ps. Stages before the clock tree use ideal clocks.
      - 0 router markers; M4.W.3 15,767 (tool row)
      - slew 0 pins (worst 0.284 ns); VDD 1.55%, VSS 1.19%; flat +13.1 / +11.5 (SS) / +5.9 (FF) ps
      - clean_signoff.rst
+   * - 2026-12-28 release-1.0b
+     - all
+     - the same ``make signoff`` as release-1.0 on a fresh clone of 5571a16 (flow as 7fb04e6) on a new machine, since release-1.0's build was lost with the old one; layouts and verdicts repeat release-1.0; flat timing judged on all eight figures (functional and shift, SS and FF)
+     - -12.9 global route, +12.6 routed (flow), +19.5 at sign-off
+     - 0 at sign-off
+     - +6.2 at sign-off
+     - 0
+     - 0 router markers; M4.W.3 15,767 (tool row)
+     - VDD 1.55%, VSS 1.19%; flat +13.1 / +100.1 setup, +11.5 / +5.9 hold (SS / FF); shift hold +11.5 / +7.0 ps
+     - clean_signoff.rst

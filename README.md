@@ -30,8 +30,11 @@ sign-off record, "Run release-1.0"):
   `signoff run --release` on the top: SIGNOFF FAIL on that one open row
   (30 checks passing, the lock included), since the release bars allow no
   open item.
-- Own checks: flat timing across the levels passes (setup +13.1 ps at SS,
-  hold +11.5 ps at SS and +5.9 ps at FF), every bus-plan segment is positive
+- Own checks: flat timing across the levels passes, judged on setup and
+  hold at SS and at FF in the functional mode and in scan shift (run
+  release-1.0b, which repeated release-1.0's make: functional setup +13.1 ps
+  at SS and +100.1 ps at FF, hold +11.5 ps at SS and +5.9 ps at FF; shift
+  hold +11.5 ps at SS and +7.0 ps at FF), every bus-plan segment is positive
   at both corners, utilization, channels, the long leg's 3.64:1 and the
   SLVT share (2.6%) pass, the scan shift passes through every chain of every
   level (top: 8 of 8 chains, 44,687 flops), the four-state reset simulation
@@ -109,7 +112,7 @@ run or record that made it.
 | Clock-pin slew, top | at most 60 ps | 51.4 ps at TT | sign-off clocks, release-1.0 |
 | SLVT share | at most 25% of cells | unit 2.6% (bank 3.0%, front end 2.5%, top 1.0%) | own checks, release-1.0 |
 | Utilization after routing, bank / front end | (starting figure only) | 55.6% / 60.7% | own checks, release-1.0 |
-| Flat timing at SS / FF, all levels | no negative slack | setup +13.1 ps at SS, hold +11.5 ps at SS and +5.9 ps at FF (pass; top-l4r3's hold at SS -2.2 ps on bank 1's return hop is closed) | own checks, release-1.0 |
+| Flat timing at SS / FF, all levels, functional mode and scan shift | no negative slack | functional: setup +13.1 ps at SS and +100.1 ps at FF, hold +11.5 ps at SS and +5.9 ps at FF; shift: hold +11.5 ps at SS and +7.0 ps at FF, setup over 9 ns at 100 MHz; all eight judged, pass (estimates) | own checks, release-1.0b (release-1.0's layouts rebuilt) |
 | Bus-plan table, every station segment | positive slack at both corners | every segment positive at SS and FF (least hold +11.5 ps at SS, +6.4 ps at FF; estimates) | own checks, release-1.0 |
 | Scan shift through every chain of the assembled top | every bit | 8 of 8 chains, 44,687 flops (and each partition's 8 chains) | `make scan-shift` in `make signoff`, release-1.0 |
 | Top level: detailed route, GDS, sign-off | sign-off | GDS; SIGNOFF OPEN on the M4.W.3 tool row alone, in one whole `make signoff` from a clean checkout; `--release`: FAIL on that row alone | clean sign-off record, release-1.0 |
@@ -146,7 +149,8 @@ tests/cases/.
 
 `make -j3 signoff` rebuilds every level to GDS, runs `signoff run` on each
 (partitions first) and then the project's own checks: flat timing across the
-levels at SS and FF, the bus-plan table, utilization, channels, SLVT share and
+levels, setup and hold at SS and at FF in the functional mode and in scan
+shift, the bus-plan table, utilization, channels, SLVT share and
 clock-pin slew (`make own-checks`), the scan shift through every chain of each
 partition and of the assembled top (`make scan-shift`), the four-state
 reset simulation and the hand-off views. The place and route stages run at 6
