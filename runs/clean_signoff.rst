@@ -527,6 +527,14 @@ the same verdicts and figures:
 The M4.W.3 tool row was thus run again at signoff 1.6d, with the same
 15,767 markers.
 
+The make ended with exit status 0 after 6 h 04 min (15:24 to 21:28). After
+the verdicts: own checks, bus plan, scan shift of every level (bank 7,483,
+front end 10,973 and top 44,687 flops, 8 of 8 chains each), the four-state
+reset simulation (605 edges), the integration-notes check (5 sections agree
+with top-l4r4), the abstract check and the budgets (negative slack at no
+port) all pass, and the regenerated bus-plan table and budgets note equal
+the committed ones (the clone's worktree stayed clean).
+
 Flat timing with all eight figures judged
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
